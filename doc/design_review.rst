@@ -1,0 +1,233 @@
+intra_sao design review
+=======================
+
+intra_sao predicts every transform unit from samples that earlier units and
+CTUs leave behind in the row buffer, in the reference builder's registers and
+on the transform link's return path. Its main hazard is a sample, or a set of
+offset parameters, read before it exists or after it has been overwritten, and
+several of the faults below are of that kind.
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through it by hand
+and ran nothing. They showed ten faults (DR-1 to DR-10), each fixed in the plan
+that the intra_sao specification now holds. The specification then had the
+same kind of review, which showed six more cases (R2-1 to R2-6).
+
+Severity is high for a fault that corrupts the output or loses a transfer in
+normal use, and medium for one that misses a goal or appears only in some
+picture sizes or settings. The last column names the testbench runs, the
+reference model's unit tests (tests/test_model.py) and the flow checks that
+cover each case. Their results are reported in the README.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - In a CTU of 8x8 units, unit 42 wrote the CTU's bottom line into its
+       column's row-buffer entry (near cycle 1,760). The offset pass of the
+       same CTU then took the CTU's own row 63 as the row above, and unit 63
+       overwrote the above-left corner through which the next CTU's planar
+       prediction is filtered. The encoder's references drifted from the
+       decoder's.
+     - high
+     - Only the offset pass writes the row buffer, after it has read the old
+       entry. The reference builder latches the last luma, Cb and Cr samples
+       of each prefetched entry as the next CTU's corner. A picture one CTU
+       wide takes its top references from the reference builder's registers
+       (intra_sao specification, Offset pass and Memories).
+     - ``rows`` (three CTU rows of 8x8 units) and ``narrow`` (pictures one
+       and two CTUs wide), compared with the model. ``stalls``, where
+       back-pressure moves every rewrite later.
+   * - DR-2
+     - The neighbor could return the first beat of a 16x16 unit 10 cycles
+       after that beat left, while later beats of the unit were still being
+       sent, which no transform can do. Counting from the last beat instead
+       made the 8x8 chain 44 cycles (2,816 a CTU, over the goal) and forced a
+       held 32x32 prediction of 10,240 flops.
+     - high
+     - The 10 cycles count from a unit's last residual beat. An 8x8 unit
+       returns its bottom-right tile first, then the tile that the next unit
+       needs. A 16x16 or 32x32 winner is predicted again in step with its
+       returns, so no prediction is held (intra_sao specification, Transform
+       link, Schedule and Throughput).
+     - Every run, since the testbench's neighbor waits for whole units and
+       every interval of the schedule is checked. ``workload`` for
+       ``FIGURE ctu_cycles`` against the goal ctu_lane_cycles. ``mixed`` for
+       predicted-again 16x16 and 32x32 winners.
+   * - DR-3
+     - With macros in one-deep bands and pin channels between them, the
+       channels came to 1.7 um on the north band and 0.6 um on the south band,
+       and cell rows shorter than 14 um beside a macro got no tap cells.
+     - high
+     - Macros abut at their 1.5 um halos and their pins are reached from above
+       on M5 to M7. Capture registers and the SRAM hold buffers sit in rows
+       along each band's inner edge, and the slot map is drawn to scale
+       (intra_sao specification, Floorplan).
+     - The floorplan check in CI. The first placement's congestion map and
+       picture.
+   * - DR-4
+     - The south-arm band (about 5,400 um2) was to hold the offset statistics,
+       the offset decision, the output stage and the parameter RAMs, at 109 to
+       119% of its area. The statistics alone need about 21,000 cells for 48
+       masked 16-input sums, where 13,000 had been planned.
+     - medium
+     - The statistics are budgeted at 21,000 cells and spread along the south
+       arm. The offset decision moved to the west arm, and the parameter RAMs
+       to the notch face and the east edge. The estimate is now about 84,000
+       cells.
+     - First synthesis, cells by module. Utilization in the floorplan check
+       at placement.
+   * - DR-5
+     - At 9 to 15 lanes a 16-sample tile takes two cycles. At 13 lanes a CTU
+       takes about 3,724 cycles against a goal of 3,446 (44,800 / 13).
+     - medium
+     - LANES takes 16 or 8 only, and any other value stops elaboration. Only
+       16 is built (intra_sao specification, Throughput).
+     - The elaboration stop on LANES. ``workload``, whose
+       ``FIGURE ctu_cycles`` and ``FIGURE lanes`` give ctu_lane_cycles.
+   * - DR-6
+     - After hresetn alone, an address phase in the first hclk cycle after
+       release met the slave still in its synchronised reset and was lost.
+       HREADYOUT, held low in reset, later ended the transfer with OKAY.
+     - high
+     - hresetn is released synchronously to hclk by the system, as AMBA
+       expects, and is used without a synchroniser. HREADYOUT is high in
+       reset, and the first address phase after release is taken (intra_sao
+       specification, Clocks and resets).
+     - ``ahb_reset``: hresetn alone in mid-traffic, with a write and a read in
+       the first cycle after release.
+   * - DR-7
+     - After rst_n alone the core went back to its default configuration while
+       the AHB registers still read the programmed values, so the next CTU ran
+       with the wrong size and lambda. After hresetn alone a sticky status bit
+       that the core still held read as clear.
+     - high
+     - Both crossings run all the time, so each side's copy is refreshed
+       shortly after either reset ends. After rst_n, src_ready and mode_ready
+       stay low until the first configuration has landed in the core
+       (intra_sao specification, Registers and Clocks and resets).
+     - ``core_reset``: rst_n alone mid-picture, then a picture compared with
+       the model. ``ahb_reset``: status read back after hresetn alone.
+   * - DR-8
+     - One CTU boundary started both the prediction of CTU k+1 and the offset
+       pass of CTU k, and both took the configuration there. CTU k's decision
+       used the next picture's lambda, and a last partial CTU row was handled
+       with the next picture's size.
+     - medium
+     - Each CTU latches a configuration record when its prediction starts, and
+       the record travels with it to its offset pass and decision. A new
+       picture size applies from the next picture start (intra_sao
+       specification, Configuration record).
+     - ``config``: lambda, mode cost and the SAO enables changed between CTUs,
+       and the picture size written mid-picture, compared with the model.
+   * - DR-9
+     - When CTU k+1 began with a 32x32 unit, its below-left references reached
+       CTU k's last unit (rows 56 to 63), which the planned overlap of the two
+       CTUs had not yet reconstructed.
+     - high
+     - The plan allowed the overlap only before an 8x8 or 16x16 first unit.
+       The specification removes it, and the next CTU's first unit waits for
+       the release of the last unit before it (intra_sao specification, CTU
+       start, and R2-3 below).
+     - ``mixed``, which has a CTU of 8x8 units followed by one that starts
+       with a 32x32 unit. ``short``.
+   * - DR-10
+     - AVC diagonal down left maps to HEVC mode 34, whose candidate list would
+       have held mode 35, which does not exist.
+     - medium
+     - At the ends of the angular range the neighbors are the next two modes
+       inward (34 gives 33 and 32, 2 gives 3 and 4), without wrap-around
+       (intra_sao specification, Unit tree and candidates).
+     - The model's unit tests of the mapping table. ``edges``, with every AVC
+       direction and both ends of the range.
+
+Two points were noted without a fault. Each SRAM input needs about 50 ps of
+hold at the fast corner, about 2,400 hold buffers in all, and the rows along
+each band's inner edge must have room for them. IR drop could not be judged
+until the bump pitch was stated, and the plan now gives 50 um per rail with
+16 um pads.
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - how the specification handles it
+     - covered by
+   * - R2-1
+     - The chosen intra mode and the size of each unit stayed inside the
+       block, so the entropy coder had nothing to code them from.
+     - high
+     - After its two SAO words, every CTU sends one unit word per luma unit
+       with the chosen mode, the size and the position. Chroma needs no word
+       because it always takes the derived mode (intra_sao specification,
+       Entropy stream).
+     - Every run, since the entropy stream is compared with the model.
+       ``edges`` for every mode, ``mixed`` for every unit size.
+   * - R2-2
+     - Offsets were chosen per coding-tree block, so one CTU could merge its
+       Y block, give Cb a new edge class and give Cr a band offset. H.265
+       cannot code that, because merge applies to the whole CTU and Cr shares
+       the type and edge class of Cb.
+     - high
+     - The decision follows the syntax. It makes one merge choice (new, left
+       or up) for the CTU, and one type and edge class for Cb and Cr together,
+       each with its own band position (intra_sao specification, Offset
+       decision).
+     - The model's unit tests of the offset decision. ``rows`` and ``mixed``
+       for merge left and up, ``config`` for the enables toggled.
+   * - R2-3
+     - A 4,320-line picture ends with a CTU row of 32 lines, whose CTUs end
+       with a unit in rows 0 to 31. The left and below-left references of the
+       next CTU's first unit can reach that unit (a 16x16 first unit after
+       8x8 units, or any first unit after a 32x32 unit). An early start, as
+       the plan allowed before an 8x8 or 16x16 first unit, would read
+       references that had not yet returned.
+     - high
+     - No change was needed. The next CTU's first unit never overlaps the
+       last round trip, since it waits for the release of the last unit
+       before it (intra_sao specification, CTU start).
+     - ``short``, which pairs every last and first unit size across the
+       boundaries of 32-line CTUs.
+   * - R2-4
+     - The neighbor saw only valid, tag and data, and the tag only numbered
+       the unit. It could not tell a unit's size, and so its last beat, or
+       which tile order an 8x8 unit wanted.
+     - high
+     - The tag carries the unit's size, the return order of an 8x8 luma unit
+       and the unit number (intra_sao specification, Transform link).
+     - Every run, since the testbench's neighbor takes each unit's size and
+       tile order from its tag. ``errors`` for wrong and missing tags.
+   * - R2-5
+     - The prefetch of CTU (0, y+1) and the offset pass of CTU (W-1, y) use
+       one single-port row-buffer bank when the picture is 25 or 26 columns
+       wide (bank 0 or 1), and in general when (W-1) mod 12 is 0 or 1.
+     - medium
+     - The prefetch goes first, since its latency is fixed, and the offset
+       pass waits a cycle, which its slack allows (intra_sao specification,
+       Memories).
+     - ``banks13`` and ``banks14``, which put the same banks in conflict at 13
+       and 14 columns in about half the simulation time.
+   * - R2-6
+     - In a picture two CTUs wide, CTU (0, y+1) would take its above-right
+       references from the row buffer before the offset pass of CTU (1, y)
+       had rewritten the entry, and so read the bottom line of CTU (1, y-1).
+     - medium
+     - Column 0 takes them from the previous CTU's bottom line, which the
+       reference builder saves before the prefetch overwrites its registers
+       (intra_sao specification, Memories).
+     - ``narrow``, whose second picture is two CTUs wide.

@@ -1,0 +1,546 @@
+intra_sao specification
+=======================
+
+intra_sao is one flat block of a broadcast transcoder. It turns the intra
+directions that an AVC decoder found into HEVC intra decisions, sends each
+unit's residual to the transform block and rebuilds the unit from what comes
+back, and then chooses the sample-adaptive-offset (SAO) parameters of every
+CTU. It runs on one core clock of 1.47 GHz (680 ps) with an AHB-Lite slave on a
+500 MHz fabric clock, and sustains one 64x64 CTU (4:2:0, 10-bit) in at most
+2,700 cycles with 16 lanes.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The note "intra_sao interface" lists every port
+and register.
+The floorplan is in the Floorplan section at the end.
+
+Terms
+-----
+
+* A *tile* is 4x4 samples of one component. Sample (r, c) of a tile, row r and
+  column c, is bits ``[10*(4*r+c)+9 : 10*(4*r+c)]`` of a 160-bit word.
+* A *residual beat* is one tile of 11-bit two's-complement values, sample
+  (r, c) at bits ``[11*(4*r+c)+10 : 11*(4*r+c)]`` of a 176-bit word.
+* A *unit* is one transform unit: a luma unit of 8x8, 16x16 or 32x32 samples,
+  or a chroma unit of half that size in Cb or Cr. A unit of size N has
+  T = N*N/16 tiles, sent in raster order of its tiles.
+* Cycle numbers below are port cycles: the cycle in which a value is on a port
+  and is sampled at the rising edge that ends the cycle.
+
+Picture and CTU geometry
+------------------------
+
+A picture is W CTUs wide (W from 1 to 120, so 64 to 7,680 samples) and
+32*H32 lines high (H32 from 1 to 136). It has ceil(H32/2) CTU rows. When H32
+is odd the last CTU row holds only 32 luma lines (a *short CTU*). A 4,320-line
+picture has H32 = 135 and ends with a short row.
+
+CTUs are processed in raster order. After rst_n the next CTU is the first CTU
+(0, 0) of a new picture. After the last CTU of a picture the next CTU is
+(0, 0) of the next picture. The picture size is taken from the configuration
+when the prediction of a picture's first CTU starts, and holds for the whole
+picture.
+
+Input streams
+-------------
+
+Source samples arrive on ``src_*`` as whole CTUs of 384 tiles, whatever the
+picture's size: 256 luma tiles in raster order of the CTU's 16x16 tile grid,
+then 64 Cb tiles and 64 Cr tiles, each in raster order of an 8x8 tile grid.
+``src_last`` marks the 384th beat. For a short CTU the tiles below the
+picture's last line carry any value and are never used. If ``src_last`` is
+high on another beat, or low on the 384th, the sticky status bit
+SOURCE_FRAMING is set and the beat count alone frames the CTU.
+
+Decoded modes arrive on ``mode_*`` as 16 words for every CTU, one for each
+16x16 AVC macroblock in raster order (the words of macroblocks below a short
+CTU's last line are ignored). A word holds:
+
+============  ==================================================================
+bits          field
+============  ==================================================================
+[3:0]         direction of the top-left 8x8 quadrant (AVC 4x4/8x8 code 0 to 8)
+[7:4]         direction of the top-right quadrant
+[11:8]        direction of the bottom-left quadrant
+[15:12]       direction of the bottom-right quadrant
+[17:16]       macroblock type: 0 Intra16x16, 1 Intra8x8, 2 Intra4x4, 3 as 2
+[19:18]       Intra16x16 mode: 0 vertical, 1 horizontal, 2 DC, 3 plane
+[63:20]       not used
+============  ==================================================================
+
+For an Intra4x4 macroblock the decoder front end gives, for each quadrant, the
+direction of its top-left 4x4 block. A direction code of 9 to 15 is taken as
+DC.
+
+Both inputs are valid/ready streams. A transfer happens in a cycle where valid
+and ready are both high. Data may run up to four CTUs ahead for modes and one
+CTU ahead for source samples.
+
+Unit tree and candidates
+------------------------
+
+The mapper builds the luma unit tree of a CTU from its 16 mode words:
+
+* a 32x32 quadrant whose four macroblocks are all Intra16x16 with the same
+  Intra16x16 mode is one 32x32 unit;
+* otherwise each Intra16x16 macroblock is one 16x16 unit, and each Intra8x8 or
+  Intra4x4 macroblock is four 8x8 units, one per quadrant.
+
+Units are coded in z-order, as HEVC codes them. For a short CTU only the
+units of the top two 32x32 quadrants exist.
+
+Each AVC direction maps to its nearest HEVC mode:
+
+==========================  ===============
+AVC direction               HEVC mode
+==========================  ===============
+0 vertical                  26
+1 horizontal                10
+2 DC                        1 (DC)
+3 diagonal down left        34
+4 diagonal down right       18
+5 vertical right            21
+6 horizontal down           15
+7 vertical left             31
+8 horizontal up             5
+Intra16x16 vertical         26
+Intra16x16 horizontal       10
+Intra16x16 DC               1 (DC)
+Intra16x16 plane            0 (planar)
+==========================  ===============
+
+The candidate list of a unit whose nearest mode m is angular (2 to 34) is
+(m, m-1, m+1, planar). At the ends of the range the neighbors are the next two
+inward: 34 gives (34, 33, 32, planar) and 2 gives (2, 3, 4, planar). DC gives
+(DC, planar) and planar gives (planar, DC). A list always takes four candidate
+slots in the schedule; a two-entry list leaves the last two slots idle.
+
+Every chroma unit takes the derived mode, which is the luma unit's chosen mode
+(HEVC intra_chroma_pred_mode 4). A luma unit of size N has one Cb and one Cr
+unit of size N/2 at the same place.
+
+Prediction
+----------
+
+Prediction follows ITU-T H.265, section 8.4.4.2 (reference samples, their
+substitution and filtering, planar, DC and angular modes 2 to 34, including
+the DC and the horizontal and vertical edge filters), with bit depth 10,
+strong_intra_smoothing_enabled_flag = 0, constrained_intra_pred_flag = 0,
+one slice and one tile per picture. Filtering of reference samples and the
+edge filters apply to luma only, as in 4:2:0.
+
+A reference sample is available when it lies inside the picture and has been
+reconstructed before the current unit in HEVC decoding order (CTUs in raster
+order, units in z-order within a CTU, each luma unit followed by its Cb and Cr
+units). Above a CTU the samples come from the CTU row above; left of it from
+the CTU on the left; below-left from the CTU on the left, inside the picture.
+
+Cost and decision
+-----------------
+
+For each candidate c the residual D = source - prediction is formed per
+sample. The luma unit's SATD is the sum, over its 8x8 blocks, of
+
+    SATD8 = (sum of |H * D * H'| over the 64 coefficients + 2) >> 2
+
+where H is the 8x8 Hadamard matrix with entries +1 and -1. The cost is
+SATD + (c == 0 ? 0 : MODE_COST). The candidate with the lowest cost wins, and
+on equal cost the earlier candidate in the list wins.
+
+Transform link
+--------------
+
+The block sends every unit's residual on ``xfm_res_*`` and the transform
+block returns the reconstructed residual on ``xfm_rec_*``. Neither direction
+has back-pressure.
+
+* A unit is sent as T consecutive beats with ``xfm_res_valid`` high and one
+  tag on every beat.
+* The neighbor returns a unit's first beat exactly 10 cycles after the unit's
+  last residual beat, and the rest one per cycle. The block never sends two
+  units whose returns would overlap.
+* An 8x8 unit returns its tiles in the order 3, 1, 0, 2 when its return
+  order bit is 0 (the right column first) and 3, 2, 0, 1 when it is 1 (the
+  bottom row first). Tiles are numbered 0 top-left, 1 top-right, 2
+  bottom-left, 3 bottom-right. Every other unit (4x4, 16x16, 32x32) returns in
+  raster tile order. The neighbor tells an 8x8 unit from the size field alone,
+  so this holds for 8x8 chroma units too.
+* For a luma 8x8 unit the block chooses order 1 when the next luma unit of the
+  same CTU starts left of the current unit (its x is smaller), and 0
+  otherwise, also for a CTU's last unit. Every chroma unit has order 0, so an
+  8x8 chroma unit returns 3, 1, 0, 2.
+
+The 8-bit tag is:
+
+==========  ===================================================================
+bits        field
+==========  ===================================================================
+[7:6]       size: 0 for 4x4, 1 for 8x8, 2 for 16x16, 3 for 32x32
+[5]         return order (chosen for 8x8 luma units; 0 on every other unit)
+[4:0]       unit number: 0 for the first unit sent after rst_n, then one more
+            for each unit sent (luma, Cb and Cr alike), wrapping at 32
+==========  ===================================================================
+
+The neighbor needs only the tag to know a unit's size and tile order.
+
+Each returned sample is added to the prediction and clipped to 0..1023. The
+result is the reconstructed sample. It updates the reference samples and the
+recon store. The block expects a returned beat with the matching tag in every
+cycle that the schedule below gives. A beat whose tag differs, or a missing
+beat, sets the sticky status bit TAG_ERROR and records the expected and the
+received tag. The beat's data is used as received. A beat that arrives when no
+beat is expected is ignored.
+
+The testbench's neighbor, and the reference model with it, return
+``r >= 0 ? (r >>> 2) << 2 : -((-r >>> 2) << 2)`` for each residual r: the
+residual rounded toward zero to a multiple of 4, so that source minus
+reconstruction takes both signs. Any fixed function serves, since the block only
+adds what comes back.
+
+Schedule
+--------
+
+The schedule is fixed, so the testbench checks every interval below exactly.
+For a luma unit n of size N (T tiles; its chroma units have Tc = T/4 tiles),
+let t0 be the cycle of its first residual beat.
+
+==========================  ===================================================
+beats                       cycles
+==========================  ===================================================
+luma residual               t0 .. t0+T-1
+Cb residual                 t0+2T-Tc .. t0+2T-1
+Cr residual                 t0+2T .. t0+2T+Tc-1
+luma returned               t0+T+9 .. t0+2T+8
+Cb returned                 t0+2T+9 .. t0+2T+Tc+8
+Cr returned                 t0+2T+Tc+9 .. t0+2T+2Tc+8
+==========================  ===================================================
+
+For an 8x8 luma unit this puts the residual at t0 to t0+3, Cb at t0+7, Cr at
+t0+8, and the returns at t0+13 to t0+18.
+
+The *release* R(n) of a unit is the cycle after which the next unit's
+references exist:
+
+* for an 8x8 luma unit, its second returned beat (t0+14);
+* for a 16x16 or 32x32 unit, its last returned Cr beat (t0+2T+2Tc+8).
+
+The next luma unit of the same CTU, of size N', starts at
+
+    t0(n+1) = R(n) + D(N'),   with D(8) = 27, D(16) = 91, D(32) = 307.
+
+These intervals are the port-visible form of the two fixed latencies of the
+design: the transform round trip (residual output register, the neighbor's 10
+cycles, input register and reconstruction register) and the row-buffer read
+to the reference register (3 cycles, part of the CTU start below). The 8x8
+chain is therefore 41 cycles long.
+
+CTU start
+~~~~~~~~~
+
+The prediction of CTU k starts in cycle S(k), the first cycle in which all of
+these hold:
+
+* S(k) > A(k), where A(k) is the cycle in which the last source beat of CTU k
+  was accepted;
+* S(k) >= max(M(k), S(k-1)) + 20, where M(k) is the cycle in which the 16th
+  mode word of CTU k was accepted (the mapper loads the words after the
+  previous CTU has started); for k = 0 the S(k-1) term is left out;
+* S(k) > R(last unit of CTU k-1), for k >= 1;
+* S(k) > P(k-2), for k >= 2, where P(j) is the later of the cycle in which
+  CTU j's ``dbk_last`` beat and the cycle in which its last ``ent`` record
+  were accepted;
+* the configuration has been transferred to the core since rst_n.
+
+k counts CTUs since rst_n. The CTU's first luma unit of size N then starts at
+
+    t0 = S(k) + 21 + D(N).
+
+The 21 cycles hold the row-buffer prefetch of the CTU's top references (20
+words, each read reaching the reference register 3 cycles after the macro's
+clock edge). The next CTU's first unit never overlaps the last round trip of
+the CTU before: it waits for that unit's release. This covers both the
+32x32 first unit after a CTU of 8x8 units and the short CTUs of a 4,320-line
+picture.
+
+Throughput
+~~~~~~~~~~
+
+In a CTU of 64 units of 8x8 the first unit starts at S+48 and the units follow
+each other every 41 cycles, so the last unit is released at S+2,645 and the
+next CTU starts at S+2,646. A sustained stream of such CTUs takes 2,646 cycles
+a CTU at 16 lanes, within the design target of 2,700 and the 2,800 that
+the specification's throughput goal allows (ctu_cycles times lanes at most
+44,800). The testbench prints ``FIGURE ctu_cycles`` as the interval between
+the first residual beats of consecutive CTUs in the steady state of that
+workload, and ``FIGURE lanes``.
+
+LANES is a parameter that takes 16 or 8 only; any other value stops
+elaboration. Only LANES = 16 is built and verified.
+
+Configuration record
+--------------------
+
+At S(k) the scheduler latches the CTU's configuration record: LAMBDA,
+MODE_COST, the two SAO enables, the picture size (the picture's own, see
+above), and the CTU's position. The record travels with the CTU to its offset
+pass and its offset decision, so a change of LAMBDA takes effect at the next
+CTU start, and a change of picture size at the next picture start.
+
+Offset pass
+-----------
+
+After the last unit of CTU k has been reconstructed (its last Cr beat written
+to the recon store), and after the offset pass of CTU k-1 has ended, the
+offset pass of CTU k reads the CTU from the recon store and the source store,
+one tile a cycle. It sends every reconstructed tile that lies inside the
+picture on ``dbk_*`` (luma rows first, in raster tile order, then Cb, then
+Cr; 384 tiles, or 192 for a short CTU) with ``dbk_last`` on the last tile.
+``dbk_ready`` low stops the pass.
+
+It gathers per coding-tree block (Y, Cb, Cr) the SAO statistics of
+reconstructed samples before deblocking:
+
+* edge offset: for each class e (0: horizontal, 1: vertical, 2: 135 degrees,
+  3: 45 degrees, with neighbors a and b at (-1,0),(1,0); (0,-1),(0,1);
+  (-1,-1),(1,1); (1,-1),(-1,1)) and category k = 1 to 4 of H.265 section
+  8.7.3 (edgeIdx = 2 + sign(x - a) + sign(x - b), 0 to 1 giving categories 1
+  and 2, 3 to 4 giving 3 and 4, 2 giving none): the count of samples and the
+  sum of (source - reconstructed);
+* band offset: for each band b = rec >> 5 (0 to 31), the count and the sum of
+  (source - reconstructed) over every sample of the block.
+
+A sample counts for an edge class only if both of its neighbors lie inside the
+picture, at most one sample left of or above the block, and not right of or
+below it (neighbor coordinates x <= NB-1 and y <= NB-1, where NB is 64 for
+luma and 32 for chroma, or the short CTU's last row). Neighbors above the
+block come from the row-buffer entry of the CTU's column (the bottom line of
+the CTU above, read by the pass before it rewrites the entry), the
+above-left sample from the corner latched at the CTU's start, and neighbors
+left of the block from the right column of the CTU on the left, which the
+previous pass kept.
+
+At the end of the pass it writes the CTU's bottom line (luma row NB-1, chroma
+row NB/2-1) into the row-buffer entry of its column.
+
+Offset decision
+---------------
+
+The decision follows HEVC syntax: one merge choice for the whole CTU, and Cb
+and Cr sharing their type and edge class. All arithmetic is exact integer
+arithmetic.
+
+Offsets. For a count n and a sum d, q = floor((2|d| + n) / (2n)) and the raw
+offset is sign(d) * q (0 when n = 0). Edge offsets of categories 1 and 2 are
+clipped to 0..31, of categories 3 and 4 to -31..0; band offsets to -31..31.
+
+Distortion change of offset o: dD(o, n, d) = n*o*o - 2*o*d.
+
+Rate, in bins:
+
+* type: 1 for off, 2 for band or edge;
+* each offset: |o| + 1, or 31 when |o| = 31; a band offset that is not 0 adds
+  a sign bin;
+* band position 5, edge class 2;
+* merge_left 1 when the CTU on the left exists; merge_up 1 when the CTU above
+  exists and merge_left is 0.
+
+Cost J = 16 * dD + LAMBDA * R. LAMBDA is the record's 16-bit value.
+
+Per component, new parameters. For luma the choices, in order, are off,
+edge classes 0 to 3 (offsets as above for the class's four categories), and
+band (the position p from 0 to 31 that gives the lowest sum over the bands
+(p+i) & 31, i = 0 to 3, of 16*dD + LAMBDA*(offset and sign bins), the lowest
+p on equal sums). For chroma the choices are off, edge class e for both Cb and
+Cr, and band with a position of each; type and class bins count once for the
+pair. The lowest cost wins, the earlier choice on equal cost. A component
+whose enable is 0 is off and adds no bins and no distortion. When both enables
+are 0 no SAO syntax exists, no merge bins are counted, and the result is
+new parameters, all off.
+
+Merge. J_new is the sum of the luma and chroma costs plus the merge bins that
+exist. J_left applies the left CTU's final parameters to this CTU's statistics
+(1 bin); J_up applies the parameters of the CTU above (1 bin, plus 1 when the
+left CTU exists). The winner is the lowest of new, left and up, taken in that
+order, a later one winning only when strictly lower.
+
+Output. The chosen parameters (a merge copies its source's) go into the
+merge-up RAMs at the CTU's column and out on ``ent_*``.
+
+Entropy stream
+--------------
+
+For every CTU the block sends, in this order, two SAO words and then one
+unit word for every luma unit in coding order. A stalled ``ent_ready`` holds
+the stream. Bits [63:62] give the word's kind.
+
+Component parameters (31 bits): [1:0] type (0 off, 1 band, 2 edge), [6:2]
+band position or edge class, [12:7] offset 0, [18:13] offset 1, [24:19]
+offset 2, [30:25] offset 3, each 6-bit two's complement (edge offsets in
+category order 1 to 4, band offsets for bands p to p+3).
+
+=================  ============================================================
+kind               fields
+=================  ============================================================
+1, SAO word 0      [61:55] CTU x, [54:48] CTU y, [47] merge_left, [46]
+                   merge_up, [30:0] luma parameters, other bits 0
+2, SAO word 1      [61:31] Cr parameters, [30:0] Cb parameters
+0, unit word       [13:8] chosen mode (0 to 34), [7:6] size (1 for 8x8, 2 for
+                   16x16, 3 for 32x32), [5:3] y/8, [2:0] x/8 in the CTU,
+                   other bits 0
+=================  ============================================================
+
+Registers
+---------
+
+The AHB-Lite slave on ``hclk`` holds the configuration and the status. The
+map and the access rules are in "intra_sao interface", section Registers.
+The configuration crosses
+to the core clock, and the status back, by request and acknowledge
+handshakes that run all the time, so each side's copy is refreshed within
+about 16 core cycles of a change or of either reset ending.
+
+Clocks and resets
+-----------------
+
+``clk`` (680 ps) clocks all of the datapath and every SRAM. ``hclk`` (2.0 ns,
+asynchronous to clk) clocks the AHB slave and its registers.
+
+The logic resets synchronously, since the kit's scan flops have no
+asynchronous reset. ``rst_n`` is asynchronous at the pin and goes through a
+two-flop synchroniser. ``hresetn`` is asserted at any time and released
+synchronously to hclk by the system, so it is used without a synchroniser.
+In test_mode the synchronised reset is replaced by the pin.
+
+rst_n alone. The core returns to its reset state: streams and stores are
+emptied, the CTU count and the unit number restart at 0, and the next CTU is
+(0, 0) of a new picture. ``src_ready``, ``mode_ready`` and ``dbk_valid``,
+``ent_valid`` and ``xfm_res_valid`` are low during the reset. After it,
+``src_ready`` and ``mode_ready`` stay low until the first configuration
+transfer has landed in the core. The AHB registers keep their values and keep
+answering. The core's sticky status bits are cleared, and the AHB side reads
+them as clear after the next status transfer.
+
+hresetn alone. The AHB registers return to their reset values, and
+``ahb_hreadyout`` is high during the reset. The slave takes an address phase
+in the first hclk cycle after release. The core keeps running with its last
+configuration until the first transfer after release brings the reset values,
+which then apply from the next CTU start (the picture size from the next
+picture start). The core keeps its sticky status bits, so the AHB side reads
+them again after the first status transfer.
+
+Every register is a scan flop. There are 17 scan chains, 16 on clk and one on
+hclk, stitched in the layout. Clock gates are ICGx1 cells behind a
+clock_gate wrapper, with scan_en on the test enable.
+
+Memories
+--------
+
+=================  ======  =================  ==================================
+store              macros  kit cell           organisation
+=================  ======  =================  ==================================
+row buffer         12      fakeram_256x64     bank = CTU column mod 12; entry of
+                                              a column = 20 words at address
+                                              20*(column/12); words 0-9 luma,
+                                              10-14 Cb, 15-19 Cr
+source store       8       fakeram_256x64     two halves of 4 banks; CTU k uses
+                                              half k mod 2
+recon store        8       fakeram_256x64     as the source store
+merge-up params    2       fakeram7_128x64    address = CTU column; luma in one,
+                                              {Cr, Cb} in the other
+decoded modes      1       fakeregfile_64x64  16 words a CTU, four CTUs deep
+=================  ======  =================  ==================================
+
+Samples are packed at 10 bits, so a tile is 2.5 words. In a store half, tile
+t (0-255 luma, 256-319 Cb, 320-383 Cr) occupies bits 160t to 160t+159 of the
+half's word sequence, and word w lies in bank w mod 4 at address w / 4. A tile
+therefore spans three words in three different banks. The macros have no bit
+mask, so two tiles of a pair (2i, 2i+1), five whole words, are written
+together. In a row-buffer entry, sample j of a component lies at bits 10j to
+10j+9 of that component's words.
+
+A row-buffer bank is read by the prefetch of a CTU's top references and by
+the offset pass of the CTU before it, which can meet in one bank when the
+picture is 13, 14, 25, 26 (and so on) CTUs wide. The prefetch then goes first
+and the offset pass waits a cycle, which its slack allows, because the
+prefetch's latency is fixed.
+
+Narrow pictures. In a picture one CTU wide, the row-buffer entry has not yet
+been rewritten when the next CTU row starts, so its top references come from
+the reference builder's own registers, which hold the bottom line of the CTU
+just predicted. In a picture two CTUs wide, column 0 takes its above-right
+references (the bottom line of CTU 1 in the row above) from those registers,
+saved before the prefetch overwrites them. The reference builder latches the
+last luma, Cb and Cr samples of each prefetched entry: they are the
+above-left corner of the next CTU, for its prediction and its offset pass, and
+the entry is rewritten before either uses it.
+
+Units and their interfaces
+--------------------------
+
+The RTL has one module per file, with SRAMs, clock gates and synchronisers
+behind wrappers (sram_256x64, sram_128x64, regfile_64x64, clock_gate,
+sync_2ff). Instance names of the stores are fixed because the floorplan finds
+the macros by them: ``u_row_buffer_access.g_bank[i].u_ram.u_macro``,
+``u_source_store.g_bank[j].u_ram.u_macro``,
+``u_recon_store_access.g_bank[j].u_ram.u_macro``,
+``u_sao_decision.u_param_luma.u_macro``,
+``u_sao_decision.u_param_chroma.u_macro`` and ``u_mode_ram.u_macro``.
+
+=========================  =====================================================
+module                     job
+=========================  =====================================================
+intra_sao                  top: ports, reset synchroniser, unit wiring
+src_input                  source skid buffer, tile-pair word assembly
+source_store               8 banks, write port, two tile read ports
+mode_input                 mode skid buffer, writes of the mode register file
+mode_mapper                loads a CTU's mode words, walks the unit tree
+unit_scheduler             CTU start, the per-unit timetable, store halves
+reference_builder          row-buffer prefetch, neighbor and corner registers,
+                           availability, substitution, filtering
+angular_predictor          16 lanes: window select, two-tap interpolation,
+                           planar, DC, edge filters
+hadamard_cost              residuals, 8x8 Hadamard, SATD, candidate compare,
+                           8x8 candidate holds
+transform_link             residual output, tags, return check,
+                           reconstruction, chroma holds
+recon_store_access         tile-pair writes, tile reads for the offset pass
+row_buffer_access          12 banks, two prefetch ports, offset-pass port
+sao_statistics             offset pass: tile reads, edge and band statistics
+sao_decision               offsets, distortion, rate, merge, parameter RAMs
+output_stage               deblocking stream, entropy words, unit-word buffer
+ahb_registers              AHB-Lite slave, registers, clock crossings
+=========================  =====================================================
+
+The fixed internal contracts between them:
+
+* Store tile reads (source_store ports A and B, recon_store_access): a
+  request with half and tile index in cycle c gives the tile in a register in
+  cycle c+2.
+* Row-buffer reads (row_buffer_access): a request in cycle c (the macro's
+  clock edge ends cycle c) is in the bank's capture register in cycle c+2 and
+  can be in the reference register in cycle c+3.
+* reference_builder: ``ctu_start`` in cycle S starts the prefetch; top
+  references are ready for a build in S+23. A reconstructed tile given in
+  cycle w is used by a build in cycle w or later. A build of a component's
+  reference array (position and size) in cycle b lets prediction beats of
+  that component issue from b+2 on; the array holds until the next build of
+  the same component.
+* angular_predictor: a beat (component, mode, unit size, tile index) issued
+  in cycle i gives its predicted tile in a register in cycle i+3.
+* unit_scheduler and transform_link hit the port schedule above exactly. For
+  an 8x8 unit released at R the build is in R+2 and the 16 candidate beats in
+  R+4 to R+19.
+* ``ctu_done`` (scheduler to sao_statistics) carries the configuration record
+  and the latched corner samples, after the CTU's last recon write.
+  ``pass_done`` (sao_statistics to scheduler) follows the CTU's last dbk and
+  ent acceptance. A store half is free again from then.
+
+Floorplan
+---------
+
+The outline is an L: a W by W/2 bounding box whose north-east corner, 0.4 W
+wide and half the height, belongs to the transform block. The macros sit in
+one-deep bands along the outer edges, abutting at their 1.5 um halos, pins
+facing the logic. The flow scripts derive W from the first synthesis at 62%
+utilization of the area left by macros and halos; the slot map with its
+coordinates is given in "intra_sao floorplan".

@@ -1,0 +1,1 @@
+from .block import BlockModel, CtuConfig, CtuInput
