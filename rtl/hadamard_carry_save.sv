@@ -1,0 +1,89 @@
+// Carry-save reduction of equal-width operands to a given number of rows.
+module hadamard_carry_save #(
+    parameter int OPERANDS = 3,
+    parameter int WIDTH    = 24,
+    parameter int ROWS     = 2
+) (
+    input  logic [OPERANDS*WIDTH-1:0] operands,
+    output logic [ROWS*WIDTH-1:0]     rows
+);
+
+    // Each level adds up groups of three, but only as many as bring the count down to ROWS.
+    function automatic int groups_at(input int count);
+        int excess;
+        excess = count - ROWS;
+        if (excess <= 0) begin
+            return 0;
+        end
+        return excess < count / 3 ? excess : count / 3;
+    endfunction
+
+    function automatic int count_at(input int level);
+        int count;
+        count = OPERANDS;
+        for (int l = 0; l < level; l++) begin
+            count = count - groups_at(count);
+        end
+        return count;
+    endfunction
+
+    function automatic int level_count();
+        int level;
+        level = 0;
+        while (count_at(level) > ROWS) begin
+            level++;
+        end
+        return level;
+    endfunction
+
+    localparam int LEVELS = level_count();
+
+    // FULL ADDER ROWS
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        localparam int COUNT  = count_at(l);
+        localparam int GROUPS = groups_at(COUNT);
+
+        logic [WIDTH-1:0] current [COUNT];
+        logic [WIDTH-1:0] reduced [COUNT-GROUPS];
+
+        for (genvar k = 0; k < COUNT; k++) begin : g_current
+            if (l == 0) begin : g_first
+                assign current[k] = operands[k*WIDTH +: WIDTH];
+            end else begin : g_later
+                assign current[k] = g_level[l-1].reduced[k];
+            end
+        end
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+            logic [WIDTH-1:0] a;
+            logic [WIDTH-1:0] b;
+            logic [WIDTH-1:0] c;
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [WIDTH-1:0] majority;    // the top carry leaves the width
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign a        = current[3*g];
+            assign b        = current[3*g+1];
+            assign c        = current[3*g+2];
+            assign majority = (a & b) | (a & c) | (b & c);
+
+            assign reduced[2*g]   = a ^ b ^ c;
+            assign reduced[2*g+1] = {majority[WIDTH-2:0], 1'b0};
+        end
+
+        for (genvar k = 3 * GROUPS; k < COUNT; k++) begin : g_pass
+            assign reduced[k-GROUPS] = current[k];
+        end
+    end
+
+    for (genvar k = 0; k < ROWS; k++) begin : g_output
+        if (k >= count_at(LEVELS)) begin : g_empty
+            assign rows[k*WIDTH +: WIDTH] = '0;
+        end else if (LEVELS == 0) begin : g_direct
+            assign rows[k*WIDTH +: WIDTH] = operands[k*WIDTH +: WIDTH];
+        end else begin : g_row
+            assign rows[k*WIDTH +: WIDTH] = g_level[LEVELS-1].reduced[k];
+        end
+    end
+
+endmodule
