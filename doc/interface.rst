@@ -145,7 +145,11 @@ offset   name          access  reset        fields
 Access rules:
 
 * Only 32-bit accesses (ahb_hsize = 2) with ahb_haddr[1:0] = 0 to the
-  offsets above are served, with zero wait states and an OKAY response.
+  offsets above are served, with zero wait states and an OKAY response,
+  except writes to PICTURE_SIZE. Such a write takes one wait state, because
+  its range check needs the write data and the 1.0 ns budgets leave no time
+  for a path from ahb_hwdata to ahb_hresp in one cycle. It then ends with
+  OKAY or with the two-cycle ERROR.
 * Any other access, a write to a read-only register, or a write of a WIDTH
   or HEIGHT32 outside its range gets the two-cycle ERROR response and changes
   nothing. Reads of bits not listed return 0, and writes to them are ignored.
