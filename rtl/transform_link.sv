@@ -172,16 +172,20 @@ module transform_link (
     );
 
     always_ff @(posedge send_clk) begin
-        xfm_res_tag  <= send_tag;
         xfm_res_data <= winner_send && late_three ? residual_three : residual;
     end
 
+    // The tag is a control output, so it is known from reset on.
     always_ff @(posedge clk) begin
         if (reset) begin
             xfm_res_valid <= 1'b0;
+            xfm_res_tag   <= '0;
             unit_number   <= '0;
         end else begin
             xfm_res_valid <= send_valid;
+            if (send_valid) begin
+                xfm_res_tag <= send_tag;
+            end
             if (send_valid && send_last) begin
                 unit_number <= unit_number + 5'd1;
             end
