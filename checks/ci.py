@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Runs the CI steps in order and judges each against signoff/pending.
+
+A step passes when its command exits 0. A step that fails passes only when every
+'FAIL ITEM' line it prints is listed in signoff/pending as 'STEP/ITEM' (the
+project's own keys, without a colon), and it printed at least one such line.
+Anything else, a crash or a time-out included, fails.
+"""
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LOGS = ROOT / "build" / "ci"
+
+STEPS = [
+    ("model", "make model_test", 600),
+    ("function", "make function", 3600),
+    ("flow", "make flow", 5400),
+    ("flow_gate", "make flow_gate", 600),
+    ("early", "make early", 3600),
+    ("equiv", "make equiv", 1800),
+    ("floorplan_check", "make floorplan_check floorplan_check_bad", 900),
+    ("checks", "make checks checks_bad", 1800),
+]
+
+
+def pending_keys():
+    keys = set()
+    for name in ("signoff/pending", "tb/pending"):
+        path = ROOT / name
+        if path.exists():
+            for line in path.read_text().splitlines():
+                words = line.split()
+                if words and not line.startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    only = set(sys.argv[1:])
+    listed = pending_keys()
+    passed, failed = 0, 0
+    for step, command, limit in STEPS:
+        if only and step not in only:
+            continue
+        log = LOGS / f"{step}.log"
+        start = time.time()
+        try:
+            with log.open("w") as out:
+                status = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                        timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+        seconds = time.time() - start
+        text = log.read_text(errors="replace")
+        items = sorted(set(re.findall(r"^FAIL (\S+)", text, re.M)))
+        unlisted = [item for item in items if f"{step}/{item}" not in listed]
+        if status == 0:
+            verdict = "PASS"
+        elif status != "time-out" and items and not unlisted:
+            verdict = "PASS (listed: " + ", ".join(items) + ")"
+        else:
+            verdict = "FAIL"
+        print(f"{verdict:6s} {step:16s} {seconds:7.0f} s  exit {status}  log {log.relative_to(ROOT)}", flush=True)
+        if verdict == "FAIL":
+            failed += 1
+            for line in text.splitlines()[-25:]:
+                print(f"    {line}")
+            if unlisted:
+                print(f"    not in signoff/pending: {', '.join(step + '/' + item for item in unlisted)}")
+        else:
+            passed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
