@@ -237,7 +237,17 @@ def edge_modes():
     for index in (10, 11, 14):
         second[index] = intra16_word(2, 0x8421 | filler_high)
     second[15] = intra_nxn_word(3, (3, 8, 3, 8), filler_high | (2 << 18))
-    return [first, second]
+
+    # Third CTU, under the largest MODE_COST, so that every unit keeps its nearest mode:
+    # horizontal up (mode 5, whose filter decision takes its distance from 10) in 8x8 units,
+    # and DC 16x16 units, whose 8x8 chroma units take the DC of every reference sample
+    third = [0] * 16
+    for index in range(16):
+        if index % 4 < 2:
+            third[index] = intra_nxn_word(1, (8, 8, 8, 8))
+        else:
+            third[index] = intra16_word(2 if index % 2 else 1)
+    return [first, second, third]
 
 
 # CASES
@@ -310,7 +320,7 @@ def case_short(rng):
 
 
 def case_config(rng):
-    pictures = [(2, 2, None), (1, 3, None), (3, 1, None)]
+    pictures = [(2, 2, None), (1, 3, None), (3, 1, None), (1, 4, None)]
     configs = [
         CtuConfig(0x100, 0x10, 1, 1, 2, 2),
         CtuConfig(0, 0, 1, 0, 1, 3),              # next size written mid-picture
@@ -318,23 +328,28 @@ def case_config(rng):
         CtuConfig(40, 300, 0, 0, 3, 1),           # next size written mid-picture
         CtuConfig(1000, 5, 1, 1, 3, 1),
         CtuConfig(0, 0, 1, 1, 3, 1),
-        CtuConfig(7, 64, 0, 1, 2, 2),             # ignored until a next picture
+        CtuConfig(7, 64, 0, 1, 1, 4),             # taken at the next picture start
+        CtuConfig(0, 0x10, 1, 1, 1, 4),
+        CtuConfig(0, 0x10, 0, 0, 1, 4),           # both enables off below a CTU with offsets
     ]
     return stream(rng, pictures,
                   lambda index, short, luma: random_ctu_modes(rng, luma, (8, 16, 32), short=short), configs)
 
 
 def case_edges(rng):
-    pictures = [(2, 2, None)]
+    pictures = [(3, 2, None)]
     words = edge_modes()
-    return stream(rng, pictures, lambda index, short, luma: words[index], plain_configs(pictures))
+    configs = plain_configs(pictures)
+    configs[2] = configs[2]._replace(mode_cost=0xFFFF)
+    return stream(rng, pictures, lambda index, short, luma: words[index], configs)
 
 
 def banks_case(width):
     def build(rng):
-        # The stream ends one CTU after (0, 1), whose prefetch meets the
-        # offset pass of (width - 1, 0) in one row-buffer bank.
-        pictures = [(width, 3, width + 2)]
+        # The prefetch of (0, 1) meets the offset pass of (width - 1, 0) in one
+        # row-buffer bank. The stream goes on to (7, 1), so that the second row
+        # reads back what the first wrote into banks 0 to 8.
+        pictures = [(width, 3, width + 8)]
         return stream(rng, pictures, lambda index, short, luma: random_ctu_modes(rng, luma, (32,), short=short),
                       plain_configs(pictures))
     return build
