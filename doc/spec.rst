@@ -144,8 +144,10 @@ sample. The luma unit's SATD is the sum, over its 8x8 blocks, of
     SATD8 = (sum of |H * D * H'| over the 64 coefficients + 2) >> 2
 
 where H is the 8x8 Hadamard matrix with entries +1 and -1. The cost is
-SATD + (c == 0 ? 0 : MODE_COST). The candidate with the lowest cost wins, and
-on equal cost the earlier candidate in the list wins.
+SATD + (c == 0 ? 0 : MODE_COST), where c is the slot in the list, whatever
+its mode (so planar pays MODE_COST in a DC list, and DC in a planar list). The
+candidate with the lowest cost wins, and on equal cost the earlier candidate in
+the list wins.
 
 Transform link
 --------------
@@ -340,7 +342,8 @@ Rate, in bins:
 * type: 1 for off, 2 for band or edge;
 * each offset: |o| + 1, or 31 when |o| = 31; a band offset that is not 0 adds
   a sign bin;
-* band position 5, edge class 2;
+* band position 5 for each component that uses band offsets (so 5 each for
+  Cb and Cr), edge class 2;
 * merge_left 1 when the CTU on the left exists; merge_up 1 when the CTU above
   exists and merge_left is 0.
 
@@ -353,9 +356,11 @@ band (the position p from 0 to 31 that gives the lowest sum over the bands
 p on equal sums). For chroma the choices are off, edge class e for both Cb and
 Cr, and band with a position of each; type and class bins count once for the
 pair. The lowest cost wins, the earlier choice on equal cost. A component
-whose enable is 0 is off and adds no bins and no distortion. When both enables
-are 0 no SAO syntax exists, no merge bins are counted, and the result is
-new parameters, all off.
+whose enable is 0 is off and adds no bins and no distortion, also when the
+CTU merges: it is reported and stored as off. When both enables are 0 no SAO
+syntax exists, no merge bins are counted, and the result is new parameters,
+all off; the two SAO words are still sent, with merge flags 0 and all
+parameter bits 0.
 
 Merge. J_new is the sum of the luma and chroma costs plus the merge bins that
 exist. J_left applies the left CTU's final parameters to this CTU's statistics
@@ -499,10 +504,10 @@ reference_builder          row-buffer prefetch, neighbor and corner registers,
                            availability, substitution, filtering
 angular_predictor          16 lanes: window select, two-tap interpolation,
                            planar, DC, edge filters
-hadamard_cost              residuals, 8x8 Hadamard, SATD, candidate compare,
-                           8x8 candidate holds
+hadamard_cost              residuals, 8x8 Hadamard, SATD, candidate compare
 transform_link             residual output, tags, return check,
-                           reconstruction, chroma holds
+                           reconstruction, one prediction hold shared by the
+                           8x8 candidates and the chroma units
 recon_store_access         tile-pair writes, tile reads for the offset pass
 row_buffer_access          12 banks, two prefetch ports, offset-pass port
 sao_statistics             offset pass: tile reads, edge and band statistics
