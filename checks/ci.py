@@ -6,8 +6,10 @@ A step passes when its command exits 0. A step that fails passes only when every
 project's own keys, without a colon), and it printed at least one such line.
 Anything else, a crash or a time-out included, fails.
 """
+import os
 import pathlib
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -15,15 +17,13 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
-STEPS = [
-    ("model", "make model_test", 600),
-    ("function", "make function", 3600),
-    ("flow", "make flow", 5400),
-    ("flow_gate", "make flow_gate", 600),
-    ("early", "make early", 3600),
-    ("equiv", "make equiv", 1800),
-    ("floorplan_check", "make floorplan_check floorplan_check_bad", 900),
-    ("checks", "make checks checks_bad", 1800),
+# Steps of one group run side by side; the groups run in order.
+GROUPS = [
+    [("model", "make model_test", 600)],
+    [("function", "make function", 3600), ("flow", "make flow", 7200)],
+    [("flow_gate", "make flow_gate", 600)],
+    [("early", "make early", 3600), ("equiv", "make equiv", 2400)],
+    [("floorplan_check", "make floorplan_check floorplan_check_bad", 900), ("checks", "make checks checks_bad", 1800)],
 ]
 
 
@@ -39,41 +39,52 @@ def pending_keys():
     return keys
 
 
+def run_step(step, command, limit):
+    log = LOGS / f"{step}.log"
+    start = time.time()
+    with log.open("w") as out:
+        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+    return step, process, start, limit, log
+
+
+def judge(step, status, seconds, log, listed):
+    text = log.read_text(errors="replace")
+    items = sorted(set(re.findall(r"^FAIL (\S+)", text, re.M)))
+    unlisted = [item for item in items if f"{step}/{item}" not in listed]
+    if status == 0:
+        verdict = "PASS"
+    elif status != "time-out" and items and not unlisted:
+        verdict = "PASS (listed: " + ", ".join(items) + ")"
+    else:
+        verdict = "FAIL"
+    print(f"{verdict:6s} {step:16s} {seconds:7.0f} s  exit {status}  log {log.relative_to(ROOT)}", flush=True)
+    if verdict == "FAIL":
+        for line in text.splitlines()[-25:]:
+            print(f"    {line}")
+        if unlisted:
+            print(f"    not in signoff/pending: {', '.join(step + '/' + item for item in unlisted)}")
+    return verdict != "FAIL"
+
+
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
     only = set(sys.argv[1:])
     listed = pending_keys()
     passed, failed = 0, 0
-    for step, command, limit in STEPS:
-        if only and step not in only:
-            continue
-        log = LOGS / f"{step}.log"
-        start = time.time()
-        try:
-            with log.open("w") as out:
-                status = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
-                                        timeout=limit).returncode
-        except subprocess.TimeoutExpired:
-            status = "time-out"
-        seconds = time.time() - start
-        text = log.read_text(errors="replace")
-        items = sorted(set(re.findall(r"^FAIL (\S+)", text, re.M)))
-        unlisted = [item for item in items if f"{step}/{item}" not in listed]
-        if status == 0:
-            verdict = "PASS"
-        elif status != "time-out" and items and not unlisted:
-            verdict = "PASS (listed: " + ", ".join(items) + ")"
-        else:
-            verdict = "FAIL"
-        print(f"{verdict:6s} {step:16s} {seconds:7.0f} s  exit {status}  log {log.relative_to(ROOT)}", flush=True)
-        if verdict == "FAIL":
-            failed += 1
-            for line in text.splitlines()[-25:]:
-                print(f"    {line}")
-            if unlisted:
-                print(f"    not in signoff/pending: {', '.join(step + '/' + item for item in unlisted)}")
-        else:
-            passed += 1
+    for group in GROUPS:
+        running = [run_step(*step) for step in group if not only or step[0] in only]
+        for step, process, start, limit, log in running:
+            try:
+                status = process.wait(timeout=max(1, limit - (time.time() - start)))
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                status = "time-out"
+            if judge(step, status, time.time() - start, log, listed):
+                passed += 1
+            else:
+                failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

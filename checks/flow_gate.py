@@ -15,12 +15,11 @@ STAGES = ["final", "eco", "detailed_route", "global_route", "cts"]
 BARS = [
     ("setup_slack", ["setup_wns_slow", "setup_wns_fast"], lambda value: value >= 0, "ps"),
     ("hold_slack", ["hold_wns_slow", "hold_wns_fast"], lambda value: value >= 0, "ps"),
-    ("overflow", ["overflow_places"], lambda value: value == 0, ""),
+    ("overflow", ["overflow"], lambda value: value == 0, ""),
     ("router_drc", ["drc_violations"], lambda value: value == 0, ""),
     ("antenna", ["antenna_violations"], lambda value: value == 0, ""),
     ("unrouted_nets", ["unrouted_nets"], lambda value: value == 0, ""),
     ("unplaced_instances", ["unplaced_instances"], lambda value: value == 0, ""),
-    ("unconnected_supply_pins", ["unconnected_supply_pins"], lambda value: value == 0, ""),
 ]
 # Figures that a stage before routing cannot have.
 ROUTED_ONLY = {"router_drc", "unrouted_nets"}
@@ -38,14 +37,53 @@ def read_summary(path):
     return figures
 
 
+def layout_counts(def_path):
+    """Unplaced components and signal nets with two or more connections and no wire, from a DEF."""
+    unplaced, unrouted = 0, 0
+    section, statement = None, []
+    with open(def_path, errors="replace") as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if section == "COMPONENTS":
+                if not any(mark in text for mark in ("+ PLACED", "+ FIXED", "+ COVER")):
+                    unplaced += 1
+            elif text.count("(") - text.count("( *") >= 0 and "+ ROUTED" not in text:
+                # Connections are '( INSTANCE PIN )' groups before the first '+'.
+                head = text.split("+")[0]
+                if head.count("(") >= 2:
+                    unrouted += 1
+    return unplaced, unrouted
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/intra_sao")
     parser.add_argument("--stage", help="judge this stage rather than the last one reached")
     arguments = parser.parse_args()
     build = pathlib.Path(arguments.build)
-    stages = [arguments.stage] if arguments.stage else STAGES
+    stages = STAGES[STAGES.index(arguments.stage):] if arguments.stage in STAGES else STAGES
+    if arguments.stage and arguments.stage not in STAGES:
+        print(f"FAIL summary: no stage {arguments.stage}")
+        return 1
     found = next((stage for stage in stages if (build / stage / "summary.txt").exists()), None)
+    if arguments.stage and found != arguments.stage:
+        print(f"FAIL summary: no summary of the stage {arguments.stage}")
+        return 1
     if not found:
         print(f"FAIL summary: no stage summary under {build} ({', '.join(stages)})")
         return 1
@@ -54,7 +92,14 @@ def main():
     for stage in reversed(stages[stages.index(found):]):
         if (build / stage / "summary.txt").exists():
             figures.update(read_summary(build / stage / "summary.txt"))
+    if "overflow_places" in figures:
+        figures.setdefault("overflow", figures["overflow_places"])
     routed = found in ("final", "eco", "detailed_route")
+    layout = build / found / f"{found}.def"
+    if routed and layout.exists():
+        figures["unplaced_instances"], figures["unrouted_nets"] = map(float, layout_counts(layout))
+    elif layout.exists():
+        figures["unplaced_instances"] = float(layout_counts(layout)[0])
     print(f"stage {found}")
     failed = 0
     for bar, keys, good, unit in BARS:

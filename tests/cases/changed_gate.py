@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Writes a copy of a flat netlist with one gate changed, an input that the equivalence check must refuse.
-# The gate is the first inverter from a register that loads an input port to SRAM pins alone (through
-# buffers and inverters). It becomes a buffer of about its size, so that the SRAM takes the complement of
-# what the port held a cycle before, whatever state the rest of the design is in.
+# The gate is the first inverter from a register that loads an input port to SRAM pins alone, both
+# through buffers and inverters at most. It becomes a buffer of about its size, so that the SRAM takes
+# the complement of what the port held a cycle before, whatever state the rest of the design is in.
 import re
 import sys
 from collections import defaultdict
@@ -16,6 +16,7 @@ instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*?)\);", re.M)
 connection = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 cells = []
 readers = defaultdict(list)
+drivers = {}
 register_data = {}
 for match in instance.finditer(text):
     master, name, body = match.groups()
@@ -27,6 +28,8 @@ for match in instance.finditer(text):
         if pin != "Y":
             for net in value.strip("{} ").split(","):
                 readers[net.strip()].append((master, pins))
+    if "Y" in pins:
+        drivers[pins["Y"]] = (master, pins)
     if "QN" in pins and "D" in pins:
         register_data[pins["QN"]] = pins["D"]
 inputs = set(re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M))
@@ -34,7 +37,12 @@ assigned = set(re.findall(r"^\s*assign\s+\S+\s*=\s*(\S+?)\s*;", text, re.M))
 
 
 def loads_input(net):
-    return net in register_data and re.sub(r"\[.*", "", register_data[net]) in inputs
+    if net not in register_data:
+        return False
+    net = register_data[net]
+    while net in drivers and re.match(r"(INV|BUF)x", drivers[net][0]):
+        net = drivers[net][1]["A"]
+    return re.sub(r"\[.*", "", net) in inputs
 
 
 def reaches_only_macros(net):

@@ -1,0 +1,117 @@
+# CONTINUOUS INTEGRATION
+# make ci runs every step below through checks/ci.py, which judges failures against signoff/pending
+# and ends with a line 'N passed, N failed'.
+
+.PHONY: ci model_test function flow flow_gate checks checks_bad four_state four_state_bad \
+	scan_shift scan_shift_bad slvt_share slvt_share_bad utilization utilization_bad
+
+ci:
+	python3 checks/ci.py
+
+# Reference model: unit tests, and the committed vectors equal to what the model writes now.
+model_test:
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/cases/generate.py --check
+	python3 checks/design_files.py --check
+
+# The bench on the RTL and its mutants, design.json and the lock, by the sign-off command.
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j 6
+
+# The flow at full size as far as it goes.
+flow: final
+
+flow_gate:
+	python3 checks/flow_gate.py --build $(BUILD)
+
+# OWN CHECKS
+CHECKS := build/checks
+STITCHED_NETLIST := $(CHECKS)/scan_stitch.v
+FINAL_NETLIST := $(BUILD)/final/final.v
+START_DEF := $(BUILD)/scan_swap/scan_swap.def
+
+# refusal: a check run on a bad input must exit 1 and print a line that starts as given.
+refusal = $(1) > $(2); status=$$?; cat $(2); \
+	if [ $$status -eq 1 ] && grep -q '^$(3)' $(2); then echo "refused the bad input, as it must"; \
+	else echo "passed the bad input or could not run (exit $$status)"; exit 1; fi
+
+checks: four_state scan_shift slvt_share utilization
+checks_bad: four_state_bad scan_shift_bad slvt_share_bad utilization_bad
+
+four_state: synth
+	@status=0; \
+	$(PIN) tools/four_state_sim --threads $(THREADS) --out $(CHECKS)/four_state_rtl || status=1; \
+	$(PIN) tools/four_state_sim --threads $(THREADS) --netlist $(NETLIST) --out $(CHECKS)/four_state_synth || status=1; \
+	if [ -f $(FINAL_NETLIST) ]; then \
+	    $(PIN) tools/four_state_sim --threads $(THREADS) --netlist $(FINAL_NETLIST) --out $(CHECKS)/four_state_final || status=1; \
+	else echo "four_state: no final netlist yet"; fi; \
+	exit $$status
+
+# The bad input is output_stage.sv without the reset of dbk_valid.
+four_state_bad:
+	@mkdir -p $(CHECKS)/four_state_bad
+	tests/cases/drop_reset.py rtl/output_stage.sv dbk_valid $(CHECKS)/four_state_bad/output_stage.sv
+	@$(call refusal,$(PIN) tools/four_state_sim --threads $(THREADS) --out $(CHECKS)/four_state_bad \
+	    --swap rtl/output_stage.sv=$(CHECKS)/four_state_bad/output_stage.sv,$(CHECKS)/four_state_bad/result.txt,FOUR-STATE unknown dbk_valid)
+
+$(STITCHED_NETLIST): place flow/write_netlist.tcl
+	@mkdir -p $(CHECKS)
+	FROM_DB=$(BUILD)/scan_stitch/scan_stitch.odb VERILOG=$@ $(call layout_cmd,flow/write_netlist.tcl) > $(CHECKS)/write_netlist.log
+
+scan_shift: $(STITCHED_NETLIST)
+	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(STITCHED_NETLIST) --out $(CHECKS)/scan_shift
+
+# The bad input is the stitched netlist with one flop's scan input left open.
+scan_shift_bad: $(STITCHED_NETLIST)
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	tests/cases/cut_chain.py $(STITCHED_NETLIST) $(CHECKS)/scan_shift_bad/cut_chain.v
+	@$(call refusal,$(PIN) tools/scan_shift_sim --threads $(THREADS) $(CHECKS)/scan_shift_bad/cut_chain.v \
+	    --out $(CHECKS)/scan_shift_bad,$(CHECKS)/scan_shift_bad/result.txt,FAIL scan_shift cut_chain.v: 1 of 17 chains)
+
+slvt_share: synth place
+	@status=0; \
+	checks/slvt_share $(NETLIST) || status=1; \
+	checks/slvt_share $(PLACED_DEF) || status=1; \
+	exit $$status
+
+slvt_share_bad:
+	@mkdir -p $(CHECKS)
+	@$(call refusal,checks/slvt_share tests/cases/slvt_heavy.v,$(CHECKS)/slvt_heavy.txt,FAIL slvt_share slvt_heavy.v)
+
+utilization: place
+	checks/utilization --start $(START_DEF) --placed $(PLACED_DEF)
+
+# The bad input is the start of placement on a die a tenth wider.
+utilization_bad: place
+	@mkdir -p $(CHECKS)
+	tests/cases/widen_die.py $(START_DEF) $(CHECKS)/widened_die.def
+	@$(call refusal,checks/utilization --start $(CHECKS)/widened_die.def,$(CHECKS)/widened_die.txt,FAIL utilization widened_die.def)
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL. Only a proof passes: a difference (exit 1) and no
+# answer within the budget (exit 2) fail as well.
+EQUIV := build/equiv
+STAGES := $(BUILD)/synth/stages
+LAST_NETLIST := $(BUILD)/final/final.v
+PLACED_NETLIST := $(EQUIV)/placed.v
+equiv_cmd = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" SETTINGS=$(SETTINGS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CPUS=$(CPUS) EQUIV_DIR=$(EQUIV) tools/equiv.sh
+
+.PHONY: equiv equiv_placed equiv_synth equiv_bad
+equiv: final
+	$(equiv_cmd) check last $(LAST_NETLIST) $(STAGES)
+
+equiv_placed: place
+	$(equiv_cmd) netlist $(BUILD)/scan_stitch/scan_stitch.odb $(PLACED_NETLIST)
+	$(equiv_cmd) check placed $(PLACED_NETLIST) $(STAGES)
+
+equiv_synth: synth
+	$(equiv_cmd) check synth $(NETLIST) $(STAGES)
+
+# The check must refuse the last netlist with one gate changed. A definite difference takes about
+# ten minutes on this block, more than CI gives a netlist, so this run gets a longer budget.
+equiv_bad: final
+	tests/cases/changed_gate.py $(LAST_NETLIST) $(EQUIV)/changed_gate.v
+	@EQUIV_BUDGET=900 $(equiv_cmd) check changed_gate $(EQUIV)/changed_gate.v $(STAGES); status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "equiv_bad: the changed gate was refused, as it must be"; \
+	    else echo "equiv_bad: exit $$status on a changed gate, where 1 was due"; exit 1; fi

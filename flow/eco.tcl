@@ -1,0 +1,26 @@
+source flow/open_corners.tcl
+source flow/stage_report.tcl
+
+# ROUTED PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# REPAIR
+# Cells are sized and buffered where they stand, so that only the nets they touch are routed
+# again. Only the ends that miss are repaired: the hold margin was kept at the tree stage, and
+# padding every end to it anew put 4,000 buffers into the routed rows.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -few_cells -skip_cell_moves
+detailed_placement
+global_route -end_incremental
+
+# ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $stage_dir/antennas.rpt]
+write_db $stage_dir/eco.odb
+write_def $stage_dir/eco.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+stage_report eco [list drc_violations $violations antenna_violations $antennas]
+if {$violations > 0} { error "$violations router violations are left; see $stage_dir/drc.rpt" }

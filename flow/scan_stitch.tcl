@@ -1,0 +1,150 @@
+source flow/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(FROM_DB)
+foreach lib [concat $slow_libs $sram_libs] { read_liberty $lib }
+read_sdc $::env(SDC)
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its clock pin reaches back to, through buffers,
+# inverters and clock gates.
+proc clock_port {net} {
+    set seen 0
+    while {$net ne "NULL" && [incr seen] < 100} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $scan_chains $clock]} { error "flop [$inst getName] is clocked by '$clock', which has no chains" }
+    lassign [$inst getLocation] x y
+    dict lappend flops $clock [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# CHAIN ORDER
+# The flops of a clock are taken along a snake of horizontal bands, west to east and back,
+# and the snake is cut into the clock's chains of equal length.
+proc snake {members} {
+    set bands {}
+    foreach member $members {
+        dict lappend bands [expr {int([lindex $member 2] / $::scan_band_height)}] $member
+    }
+    set order {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set way [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+        foreach member [lsort -real $way -index 1 [dict get $bands $band]] { lappend order [lindex $member 0] }
+    }
+    return $order
+}
+
+proc ends_on_first_stage {inst} {
+    string match $::scan_sync_first_stage [string map {\\ {}} [$inst getName]]
+}
+
+set chain 0
+set chains {}
+foreach {clock count} $scan_chains {
+    if {![dict exists $flops $clock]} { error "no flops on clock $clock" }
+    set order [snake [dict get $flops $clock]]
+    set total [llength $order]
+    for {set part 0} {$part < $count} {incr part} {
+        set members [lrange $order [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+        # A chain that would end on a first stage ends on the nearest flop before it that is none.
+        set last [expr {[llength $members] - 1}]
+        for {set at $last} {$at >= 0 && [ends_on_first_stage [lindex $members $at]]} {incr at -1} {}
+        if {$at < 0} { error "chain $chain holds only synchroniser first stages" }
+        if {$at != $last} {
+            set keeper [lindex $members $at]
+            set members [concat [lreplace $members $at $at] [list $keeper]]
+        }
+        lappend chains $chain $clock $members
+        incr chain
+    }
+}
+
+# STITCHING
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    if {[$bterm getNet] eq "NULL"} { $bterm connect [odb::dbNet_create $::block $name] }
+    $bterm getNet
+}
+
+proc output_net {inst label} {
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $::block $label] }
+    $output getNet
+}
+
+# The scan outputs come from synthesis tied low; their old drivers go once nothing else reads them.
+proc free_output {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} return
+    $bterm disconnect
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set readers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr readers }
+        }
+        if {$readers || $driver eq ""} return
+        set inputs [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue }]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+}
+
+set report [open $stage_dir/chains.txt w]
+foreach {chain clock members} $chains {
+    set previous [port_net "$scan_in_port\[$chain\]"]
+    set position 0
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst "scan_${chain}_$position"]
+        incr position
+    }
+    set out_port "$scan_out_port\[$chain\]"
+    free_output $out_port
+    [$block findBTerm $out_port] connect $previous
+    set first [string map {\\ {}} [[lindex $members 0] getName]]
+    set last [string map {\\ {}} [[lindex $members end] getName]]
+    puts $report "$chain $clock [llength $members] $first $last"
+    puts "SCAN chain $chain on $clock: [llength $members] flops, $first to $last"
+}
+close $report
+
+# FINAL PLACEMENT
+# The chain wires join the placement, then the high-fanout nets (the scan enable among them)
+# get their buffer trees and the cells go onto legal sites.
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+report_design_area
+
+write_db $stage_dir/scan_stitch.odb
+write_def $stage_dir/scan_stitch.def
