@@ -1,0 +1,28 @@
+intra_sao runs
+==============
+
+One row a run that decided something. Slack is at SS (0.63 V, 100 C) in func
+with 5% derates and 20 ps of uncertainty, from the flow's own timing (OpenROAD
+after the stage, estimated parasitics before routing and global-route
+parasitics after it); hold is at FF. Area is standard-cell area without
+macros. "RTL" names the state of the RTL by the commit that holds it.
+
+====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
+run   stage reached                RTL                  WNS (ps)  TNS (ns)    hold      overflow  DRC    cells       area (um2)
+====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
+1     synthesis                    first full RTL       -498 [1]  -2,479 [1]  n/a       n/a       n/a    144,567     22,498
+2     placement, scan stitched     as run 1             n/a       n/a         n/a       n/a       n/a    164,878     25,296
+3     early sign-off               as run 1             n/a       n/a         n/a       n/a       n/a    n/a         n/a
+4     ECO after detailed routing   as run 1             -140.8    -162.3      +1.0      0         0      186,402     28,284
+5     mutants                      d80cb81              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+6     ECO after detailed routing   d80cb81              -48.0     -35.1       +3.3      0         16     181,139     27,344
+7     mutants, new vectors         d80cb81              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+8     ECO after detailed routing   3ffeccb              -76.3     n/a         +0.7      0         0      178,075     26,981
+====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
+
+[1] Synthesis figures are by ideal clocks and fan-out wires before any
+repair; the synthesis tool's own layout estimate for run 1 was a miss of
+322 ps.
+
+The records beside this table are "Trial netlist" (runs 1 to 3), "First
+layout" (runs 4, 6 and 8) and "Mutants" (runs 5 and 7).
