@@ -115,3 +115,31 @@ equiv_bad: final
 	@EQUIV_BUDGET=900 $(equiv_cmd) check changed_gate $(EQUIV)/changed_gate.v $(STAGES); status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "equiv_bad: the changed gate was refused, as it must be"; \
 	    else echo "equiv_bad: exit $$status on a changed gate, where 1 was due"; exit 1; fi
+
+# BUS PLAN
+# The report reads the placed and the final DEF, with each bus's worst slack from one timing
+# session on each.
+BUS_REPORT := $(BUILD)/bus_report
+BUS_PLAN := flow/bus_plan.tsv
+bus_slack_cmd = DEF=$(1) SDC=$(FUNC_SDC) PLAN=$(BUS_PLAN) REPORT=$(BUS_REPORT)/slack_$(2).txt $(3) \
+	$(PIN) openroad -threads $(THREADS) -no_init -no_splash -exit flow/bus_slack.tcl > $(BUS_REPORT)/slack_$(2).log 2>&1
+
+.PHONY: bus_report bus_report_bad bus_report_bad_wire
+bus_report: place final
+	@mkdir -p $(BUS_REPORT)
+	$(call bus_slack_cmd,$(PLACED_DEF),scan_stitch,)
+	$(call bus_slack_cmd,$(FINAL_DEF),final,CLOCK_TREE_BUILT=1 SPEF=$(BUILD)/final/final.spef)
+	@checks/bus_report --plan $(BUS_PLAN) --slack $(BUS_REPORT)/slack_scan_stitch.txt --slack $(BUS_REPORT)/slack_final.txt \
+	    $(PLACED_DEF) $(FINAL_DEF) > $(BUS_REPORT)/report.txt; status=$$?; cat $(BUS_REPORT)/report.txt; exit $$status
+
+# The report must refuse a copy of the placed DEF with one source tile register renamed.
+bus_report_bad: place
+	@mkdir -p $(BUS_REPORT)
+	tests/cases/renamed_bus_register.py $(PLACED_DEF) $(BUS_REPORT)/renamed_register.def
+	@$(call refusal,checks/bus_report --plan $(BUS_PLAN) $(BUS_REPORT)/renamed_register.def,$(BUS_REPORT)/renamed_register.txt,FAIL renamed_register source_read)
+
+# It must also refuse a copy of the final DEF with one bus wire on M8.
+bus_report_bad_wire: final
+	@mkdir -p $(BUS_REPORT)
+	tests/cases/lifted_bus_wire.py $(FINAL_DEF) $(BUS_REPORT)/lifted_wire.def
+	@$(call refusal,checks/bus_report --plan $(BUS_PLAN) $(BUS_REPORT)/lifted_wire.def,$(BUS_REPORT)/lifted_wire.txt,FAIL lifted_wire recon_write)
