@@ -50,7 +50,7 @@ def run_step(step, command, limit):
 
 def judge(step, status, seconds, log, listed):
     text = log.read_text(errors="replace")
-    items = sorted(set(re.findall(r"^FAIL (\S+)", text, re.M)))
+    items = sorted(set(re.findall(r"^FAIL ([^\s:]+)", text, re.M)))
     unlisted = [item for item in items if f"{step}/{item}" not in listed]
     if status == 0:
         verdict = "PASS"
