@@ -17,7 +17,8 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 5     mutants                      d80cb81              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 6     ECO after detailed routing   d80cb81              -48.0     -35.1       +3.3      0         16     181,139     27,344
 7     mutants, new vectors         d80cb81              n/a       n/a         n/a       n/a       n/a    n/a         n/a
-8     ECO after detailed routing   3ffeccb              -76.3     n/a         +0.7      0         0      178,075     26,981
+8     ECO after detailed routing   3ffeccb              -76.3     -91.3       +0.7      0         0      178,075     26,981
+9     coverage                     3ffeccb              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [1] Synthesis figures are by ideal clocks and fan-out wires before any
@@ -25,4 +26,6 @@ repair; the synthesis tool's own layout estimate for run 1 was a miss of
 322 ps.
 
 The records beside this table are "Trial netlist" (runs 1 to 3), "First
-layout" (runs 4, 6 and 8) and "Mutants" (runs 5 and 7).
+layout" (runs 4, 6 and 8) and "Mutants" (runs 5 and 7). Run 9, the sign-off
+command's coverage check on the twelve bench runs, passed with 99.5% of lines
+(2,413 of 2,426) and 98.0% of branches (901 of 919).
