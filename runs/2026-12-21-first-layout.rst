@@ -25,11 +25,31 @@ Run 4 showed the worst paths in the Hadamard cost unit's first stages
 The RTL was then restaged: the Hadamard pipeline was rebalanced over five
 stages with carry-save reduction, and the last 8x8 comparison now only picks
 one of two residuals formed beforehand. Run 6, on that RTL, gained about
-90 ps; its ECO left 16 router DRC markers. Run 8 changed the clock-tree and
-repair settings of the flow and routed clean after the ECO, at 28 ps worse
-setup than run 6. Neither run closes setup; the remaining paths are in the
-Hadamard cost stages and the statistics trees, which have no margin at
-680 ps.
+90 ps.
+
+Run 6 failed in routing. Three SRAM clock pins of 25 fF hung on one BUFx2 leaf
+made it 235 ps late, and hold repair then added 15,478 buffers; detailed
+routing left a short where cells filled 80% of a spot, the ECO added 4,258
+hold buffers and ended with 16 router markers, and extraction refused the
+shorted layout (RCX-0577). For run 8:
+
+* every SRAM gets its own BUFx12f on the register tree, fed from the tree
+  level (up to two above the leaves) that its arrival at both corners asks
+  for, since the north-band SRAMs have their clock pins at the die edge, 43 um
+  from the nearest row;
+* cells in 5 um squares more than 75% full get a free site on each side
+  before legalizing;
+* the ECO repairs hold with no margin, so it only fixes what fails.
+
+Run 8 routed with no marker, at 28 ps worse setup than run 6. Its worst path
+(-76 ps) runs from the DC sum of the predictor (``u_predictor_dc.groups``) to
+``dc_cr`` through about 20 adder and majority cells; 1,325 endpoints in the
+Hadamard cost unit and 770 in the predictor miss, up to -69 and -76 ps, and
+about 500 in the statistics trees up to -70 ps. Clock insertion for clk
+averages 267 ps at SS; the port registers lie -7 to +28 ps from the mean at
+SS and -6 to +34 ps at FF (window 34 ps), the north input registers being the
+latest. The ECO's hold repair added 2,073 buffers for 13 failing endpoints,
+1,610 of them on scan inputs: far more than an ECO should add.
 
 Not run on these layouts: the whole sign-off command, IR drop, DRC and LVS
 decks, and the bench on the routed netlist.
