@@ -19,17 +19,19 @@ all: views routed_picture clock_check
 
 # STAGES
 # A stage runs again only when the content of its inputs or the tools' versions change: the
-# checksums of the last run that finished stand in its folder as inputs.sha256.
+# checksums of the last run that finished stand in its folder as inputs.sha256. The new checksums
+# go to a file of the shell's own, since CI runs some make calls side by side.
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	@{ sha256sum $(2); echo "$(SYNTHESIS_VERSION) $(LAYOUT_VERSION)"; } > $(BUILD)/$(1)/inputs.new
-	@if cmp -s $(BUILD)/$(1)/inputs.new $(BUILD)/$(1)/inputs.sha256; then \
-	    rm $(BUILD)/$(1)/inputs.new; echo "$(1): inputs unchanged"; \
+	@new=$(BUILD)/$(1)/inputs.new.$$$$; \
+	{ sha256sum $(2); echo "$(SYNTHESIS_VERSION) $(LAYOUT_VERSION)"; } > $$new; \
+	if cmp -s $$new $(BUILD)/$(1)/inputs.sha256; then \
+	    rm $$new; echo "$(1): inputs unchanged"; \
 	else \
 	    rm -f $(BUILD)/$(1)/inputs.sha256; start=$$(date +%s); \
 	    echo "$(1): running, log in $(BUILD)/$(1)/log.txt"; \
-	    ( $(3) ) > $(BUILD)/$(1)/log.txt 2>&1 || { tail -20 $(BUILD)/$(1)/log.txt; exit 1; }; \
-	    mv $(BUILD)/$(1)/inputs.new $(BUILD)/$(1)/inputs.sha256; \
+	    ( $(3) ) > $(BUILD)/$(1)/log.txt 2>&1 || { tail -20 $(BUILD)/$(1)/log.txt; rm -f $$new; exit 1; }; \
+	    mv $$new $(BUILD)/$(1)/inputs.sha256; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
