@@ -13,6 +13,8 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $r
 }
 
 # ANTENNAS
+# ASAP7's technology LEF states no antenna rules and the kit has no diode, so the check finds
+# nothing here and the repair only stands ready for a kit that has them.
 set antennas [check_antennas -report_file $stage_dir/antennas.rpt]
 if {$antennas > 0} {
     repair_antennas
