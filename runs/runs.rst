@@ -19,6 +19,7 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 7     mutants, new vectors         d80cb81              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 8     ECO after detailed routing   3ffeccb              -76.3     -91.3       +0.7      0         0      178,075     26,981
 9     coverage                     3ffeccb              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+10    whole sign-off, stopped      3ffeccb              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [1] Synthesis figures are by ideal clocks and fan-out wires before any
@@ -28,4 +29,5 @@ repair; the synthesis tool's own layout estimate for run 1 was a miss of
 The records beside this table are "Trial netlist" (runs 1 to 3), "First
 layout" (runs 4, 6 and 8) and "Mutants" (runs 5 and 7). Run 9, the sign-off
 command's coverage check on the twelve bench runs, passed with 99.5% of lines
-(2,413 of 2,426) and 98.0% of branches (901 of 919).
+(2,413 of 2,426) and 98.0% of branches (901 of 919). Run 10 is recorded in
+"Whole sign-off, first attempt".

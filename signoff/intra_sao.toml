@@ -42,3 +42,24 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at the pin and passes a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.config_ack", "u_ahb_registers.config_request", "u_ahb_registers.status_ack", "u_ahb_registers.status_request"]
+reason = "request and acknowledge of the configuration and status handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.hold_control", "u_ahb_registers.hold_pic_width", "u_ahb_registers.hold_pic_height32", "u_ahb_registers.hold_lambda", "u_ahb_registers.hold_mode_cost"]
+reason = "configuration words held stable while the request is up; the core takes them when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.hold_tag_error", "u_ahb_registers.hold_framing", "u_ahb_registers.hold_landed", "u_ahb_registers.hold_ctu_count", "u_ahb_registers.hold_bad_tag", "u_ahb_registers.hold_clear"]
+reason = "status words and sticky-bit clears held stable while the request is up; the other side takes them when the synchronised request arrives"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave serves SEQ like NONSEQ, so HTRANS[0] is not needed, and no register has a field in HWDATA[31:24]"
