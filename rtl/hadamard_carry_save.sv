@@ -2,9 +2,11 @@
 module hadamard_carry_save #(
     parameter int OPERANDS = 3,
     parameter int WIDTH    = 24,
-    parameter int ROWS     = 2
+    parameter int ROWS     = 2,
+    parameter int BITS     = 1
 ) (
     input  logic [OPERANDS*WIDTH-1:0] operands,
+    input  logic [BITS-1:0]           bits,      // single bits of weight 1
     output logic [ROWS*WIDTH-1:0]     rows
 );
 
@@ -27,6 +29,15 @@ module hadamard_carry_save #(
         return count;
     endfunction
 
+    function automatic int groups_before(input int level);
+        int total;
+        total = 0;
+        for (int l = 0; l < level; l++) begin
+            total = total + groups_at(count_at(l));
+        end
+        return total;
+    endfunction
+
     function automatic int level_count();
         int level;
         level = 0;
@@ -38,10 +49,17 @@ module hadamard_carry_save #(
 
     localparam int LEVELS = level_count();
 
+    // Every group leaves bit 0 of its carry row free, and the single bits fill those places
+    // in order.
+    if (BITS > groups_before(LEVELS)) begin : g_bits_check
+        $error("hadamard_carry_save: %0d single bits, but only %0d free places", BITS, groups_before(LEVELS));
+    end
+
     // FULL ADDER ROWS
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
         localparam int COUNT  = count_at(l);
         localparam int GROUPS = groups_at(COUNT);
+        localparam int FIRST  = groups_before(l);
 
         logic [WIDTH-1:0] current [COUNT];
         logic [WIDTH-1:0] reduced [COUNT-GROUPS];
@@ -58,6 +76,7 @@ module hadamard_carry_save #(
             logic [WIDTH-1:0] a;
             logic [WIDTH-1:0] b;
             logic [WIDTH-1:0] c;
+            logic             low;
             /* verilator lint_off UNUSEDSIGNAL */
             logic [WIDTH-1:0] majority;    // the top carry leaves the width
             /* verilator lint_on UNUSEDSIGNAL */
@@ -67,8 +86,14 @@ module hadamard_carry_save #(
             assign c        = current[3*g+2];
             assign majority = (a & b) | (a & c) | (b & c);
 
+            if (FIRST + g < BITS) begin : g_bit
+                assign low = bits[FIRST+g];
+            end else begin : g_zero
+                assign low = 1'b0;
+            end
+
             assign reduced[2*g]   = a ^ b ^ c;
-            assign reduced[2*g+1] = {majority[WIDTH-2:0], 1'b0};
+            assign reduced[2*g+1] = {majority[WIDTH-2:0], low};
         end
 
         for (genvar k = 3 * GROUPS; k < COUNT; k++) begin : g_pass

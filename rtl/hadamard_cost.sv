@@ -6,8 +6,8 @@ module hadamard_cost (
     input  logic [15:0]  mode_cost,
 
     // TILES OF THE COST PASS
-    input  logic         tile_valid,
-    input  logic [1:0]   tile_kind,
+    input  logic         tile_next_valid,    // a tile arrives in the next cycle
+    input  logic [1:0]   tile_next_kind,
     input  logic [1:0]   tile_candidate,
     input  logic [1:0]   tile_position,      // tile inside its 8x8 block, raster order
     input  logic         tile_block_first,   // first 8x8 block of the candidate
@@ -17,6 +17,7 @@ module hadamard_cost (
 
     // DECISION
     output logic [1:0]   winner,
+    output logic [15:0]  winner_select,      // one-hot copies of winner, one for each four lanes
     output logic         late_three          // this cycle's 8x8 comparison makes candidate 3 the winner
 );
 
@@ -32,23 +33,53 @@ module hadamard_cost (
         logic       block_last;
     } control_t;
 
-    control_t tile_control;
+    logic       tile_valid;
+    logic [1:0] tile_kind;
+    logic       large_now;                       // a larger unit's tile, transformed next cycle
+    control_t   tile_control;
 
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            tile_valid <= 1'b0;
+        end else begin
+            tile_valid <= tile_next_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tile_kind <= tile_next_kind;
+    end
+
+    assign large_now    = tile_valid && tile_kind == KIND_LARGE;
     assign tile_control = '{kind: tile_kind, candidate: tile_candidate, position: tile_position,
                             block_first: tile_block_first, block_last: tile_block_last};
 
+    // STAGE CLOCK
+    // One clock gate serves every stage, so that the stages share their clock tree and lose
+    // less to its skew. A stage register then also loads in the idle cycles of its stage, and
+    // the next stage reads it only when its own valid is set. The accumulator relies on the
+    // tiles of a block arriving in consecutive cycles.
+    logic stage_clk;
+    logic difference_valid;
+    logic row_valid;
+    logic final_valid;
+    logic partial_valid;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (tile_valid || difference_valid || row_valid || final_valid || partial_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk)
+    );
+
     // RESIDUALS
     // 8x8 candidates are transformed from the prediction alone, so their last tile reaches
-    // the decision in time; the source transform of the unit is added back at the first tile.
-    // Larger units take the residual a cycle later.
-    logic         difference_enable;
-    logic         difference_clk;
+    // the decision in time; the negated source transform of the unit is the base of the first
+    // tile, and the sums come out negated, which leaves their magnitudes. Larger units take
+    // the residual a cycle later.
     logic [175:0] difference;
     logic [175:0] difference_q;
-    logic         difference_valid;
     control_t     difference_control;
-
-    assign difference_enable = tile_valid && tile_kind == KIND_LARGE;
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
@@ -56,14 +87,7 @@ module hadamard_cost (
         end
     end
 
-    clock_gate u_difference_gate (
-        .clk         (clk),
-        .enable      (difference_enable),
-        .test_enable (test_enable),
-        .gated_clk   (difference_clk)
-    );
-
-    always_ff @(posedge difference_clk) begin
+    always_ff @(posedge stage_clk) begin
         difference_q <= difference;
     end
 
@@ -71,7 +95,7 @@ module hadamard_cost (
         if (reset) begin
             difference_valid <= 1'b0;
         end else begin
-            difference_valid <= difference_enable;
+            difference_valid <= large_now;
         end
     end
 
@@ -80,37 +104,38 @@ module hadamard_cost (
     end
 
     // TRANSFORM INPUT
-    logic              large_ready;
-    logic              transform_valid;
-    control_t          transform_control;
+    // The sample selects are decoded a cycle early into one register per lane, since each
+    // of them steers 176 bits at the start of the cycle. A residual wins over a new tile.
+    logic               transform_valid;
+    control_t           transform_control;
+    logic [15:0]        select_difference;
+    logic [15:0]        select_source;
+    logic [15:0]        select_pred;
     logic signed [10:0] samples [16];
 
-    // Only larger units fill the residual register, so its valid alone selects it.
-    assign large_ready       = difference_valid;
-    assign transform_valid   = large_ready || (tile_valid && tile_kind != KIND_LARGE);
-    assign transform_control = large_ready ? difference_control : tile_control;
+    assign transform_valid   = difference_valid || (tile_valid && tile_kind != KIND_LARGE);
+    assign transform_control = difference_valid ? difference_control : tile_control;
+
+    always_ff @(posedge clk) begin
+        select_difference <= {16{large_now}};
+        select_source     <= {16{tile_next_valid && tile_next_kind == KIND_SOURCE && !large_now}};
+        select_pred       <= {16{tile_next_valid && tile_next_kind == KIND_SMALL && !large_now}};
+    end
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
-            if (large_ready) begin
-                samples[i] = difference_q[11*i +: 11];
-            end else if (tile_kind[1:0] == KIND_SOURCE) begin
-                samples[i] = {1'b0, source_data[10*i +: 10]};
-            end else begin
-                samples[i] = {1'b0, pred_data[10*i +: 10]};
-            end
+            samples[i] = (difference_q[11*i +: 11] & {11{select_difference[i]}})
+                       | ({1'b0, source_data[10*i +: 10]} & {11{select_source[i]}})
+                       | ({1'b0, pred_data[10*i +: 10]} & {11{select_pred[i]}});
         end
     end
 
     // ROWS AND FIRST COLUMN STEP
-    // The stages are cut so that the 8x8 combination shares a cycle with the last column
-    // step, and the sum of magnitudes spreads over two.
-    logic               row_clk;
-    logic               row_valid;
     control_t           row_control;
     logic [3:0]         quadrant_negate;      // subtract the tile from quadrant q
-    logic               base_source;          // first tile of an 8x8 candidate
-    logic               base_zero;            // first tile of any other block
+    logic [3:0]         keep_base;            // add to the accumulator
+    logic [3:0]         source_base;          // first tile of an 8x8 candidate
+    logic [3:0]         magnitude_write;      // last tile of a candidate block
     logic signed [12:0] row_sum [16];
     logic signed [13:0] pair_sum [16];
     logic signed [13:0] pair_q [16];
@@ -135,21 +160,15 @@ module hadamard_cost (
         end
     end
 
-    clock_gate u_row_gate (
-        .clk         (clk),
-        .enable      (transform_valid),
-        .test_enable (test_enable),
-        .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
+    always_ff @(posedge stage_clk) begin
         pair_q      <= pair_sum;
         row_control <= transform_control;
-        base_source <= transform_control.position == 2'd0 && transform_control.kind == KIND_SMALL;
-        base_zero   <= transform_control.position == 2'd0 && transform_control.kind != KIND_SMALL;
         for (int q = 0; q < 4; q++) begin
             quadrant_negate[q] <= (^(2'(q) & transform_control.position))
-                                ^ (transform_control.kind == KIND_SMALL);
+                                ^ (transform_control.kind == KIND_SOURCE);
+            keep_base[q]       <= transform_control.position != 2'd0;
+            source_base[q]     <= transform_control.position == 2'd0 && transform_control.kind == KIND_SMALL;
+            magnitude_write[q] <= transform_control.position == 2'd3 && transform_control.kind != KIND_SOURCE;
         end
     end
 
@@ -161,52 +180,59 @@ module hadamard_cost (
         end
     end
 
-    // LAST COLUMN STEP AND 8x8 COMBINATION
-    // Quadrant q of the 8x8 transform takes tile t with the sign of parity(q & t). On a
-    // block's last tile the accumulator keeps the ones' complement magnitude and the sign in
-    // bit 16; the count of signs is added back at the end.
-    logic               accumulator_clk;
+    // ACROSS TILES
+    // Quadrant q of the 8x8 transform takes tile t with the sign of parity(q & t). The last
+    // column step is left out: coefficients k and k+8 of a quadrant would become X+Y and X-Y,
+    // and |X+Y| + |X-Y| = 2 max(|X|, |Y|). The signs of X+Y and X-Y pick the larger one on the
+    // last tile, where the sign of each quadrant is fixed. On that tile the accumulator keeps
+    // the ones' complement magnitude with the sign on top, and the sign is added back in the sum.
     logic               source_transform_clk;
     logic               source_transform_enable;
-    logic               final_valid;
     control_t           final_control;
     logic               block_end;
-    logic signed [14:0] column_sum [16];
-    logic signed [16:0] accumulator [64];
-    logic signed [16:0] source_transform [64];
-    logic signed [16:0] combined [64];
+    logic signed [15:0] accumulator [64];
+    logic signed [15:0] source_transform [64];
+    logic signed [15:0] combined [64];
+    logic [31:0]        pick_next;            // X is the larger of the pair
+    logic [31:0]        pick;
 
     assign block_end               = row_control.position == 2'd3;
     assign source_transform_enable = row_valid && block_end && row_control.kind == KIND_SOURCE;
 
     always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            column_sum[c]    = 15'(pair_q[c]) + 15'(pair_q[8+c]);
-            column_sum[4+c]  = 15'(pair_q[4+c]) + 15'(pair_q[12+c]);
-            column_sum[8+c]  = 15'(pair_q[c]) - 15'(pair_q[8+c]);
-            column_sum[12+c] = 15'(pair_q[4+c]) - 15'(pair_q[12+c]);
-        end
         for (int q = 0; q < 4; q++) begin
-            for (int i = 0; i < 16; i++) begin
-                logic signed [16:0] base;
-                if (base_source) begin
-                    base = source_transform[16*q+i];
-                end else if (base_zero) begin
-                    base = '0;
+            for (int k = 0; k < 16; k++) begin
+                logic [15:0] base;
+                logic [15:0] term;
+                logic [15:0] sum;
+                base = (accumulator[16*q+k] & {16{keep_base[q]}})
+                     | (source_transform[16*q+k] & {16{source_base[q]}});
+                term = 16'(pair_q[k]) ^ {16{quadrant_negate[q]}};
+                sum  = base + term + 16'(quadrant_negate[q]);
+                combined[16*q+k] = {sum[15], sum[14:0] ^ {15{sum[15] && magnitude_write[q]}}};
+            end
+            for (int k = 0; k < 8; k++) begin
+                logic signed [16:0] x;
+                logic signed [16:0] y;
+                logic signed [16:0] x_tile;
+                logic signed [16:0] y_tile;
+                logic        [16:0] plus;
+                logic        [16:0] minus;
+                x      = 17'(accumulator[16*q+k]);
+                y      = 17'(accumulator[16*q+k+8]);
+                x_tile = 17'(pair_q[k]);
+                y_tile = 17'(pair_q[k+8]);
+                if (^(2'(q) & 2'd3)) begin
+                    plus  = x + y - x_tile - y_tile;
+                    minus = x - y - x_tile + y_tile;
                 end else begin
-                    base = accumulator[16*q+i];
+                    plus  = x + y + x_tile + y_tile;
+                    minus = x - y + x_tile - y_tile;
                 end
-                combined[16*q+i] = quadrant_negate[q] ? base - 17'(column_sum[i]) : base + 17'(column_sum[i]);
+                pick_next[8*q+k] = plus[16] == minus[16];
             end
         end
     end
-
-    clock_gate u_accumulator_gate (
-        .clk         (clk),
-        .enable      (row_valid),
-        .test_enable (test_enable),
-        .gated_clk   (accumulator_clk)
-    );
 
     clock_gate u_source_transform_gate (
         .clk         (clk),
@@ -215,14 +241,9 @@ module hadamard_cost (
         .gated_clk   (source_transform_clk)
     );
 
-    always_ff @(posedge accumulator_clk) begin
-        for (int k = 0; k < 64; k++) begin
-            if (block_end && row_control.kind != KIND_SOURCE) begin
-                accumulator[k] <= {combined[k][16], combined[k][15:0] ^ {16{combined[k][16]}}};
-            end else begin
-                accumulator[k] <= combined[k];
-            end
-        end
+    always_ff @(posedge stage_clk) begin
+        accumulator   <= combined;
+        pick          <= pick_next;
         final_control <= row_control;
     end
 
@@ -239,46 +260,47 @@ module hadamard_cost (
     end
 
     // SUM OF MAGNITUDES
-    // Five full adder rows a cycle: the 64 magnitudes come down to ten rows, then with the
-    // constant to two. For an 8x8 candidate after the first the constant holds
-    // 4 * (MODE_COST - best), so the sign of the total is the decision.
-    logic               partial_clk;
-    logic               partial_valid;
+    // Three full adder rows here, four with the price rows in the next cycle and one before
+    // the total. The 32 signs fill the free low places of the carry rows.
     control_t           partial_control;
-    logic [64*24-1:0]   magnitudes;
-    logic [10*24-1:0]   partial_rows;
-    logic [10*24-1:0]   partial_q;
-    logic [6:0]         sign_count;
-    logic [6:0]         sign_count_partial;
+    logic [32*18-1:0]   magnitudes;
+    logic [31:0]        signs;
+    logic [10*18-1:0]   partial_rows;
+    logic [10*18-1:0]   partial_q;
+    logic [9:0]         partial_signs;
+    logic               price_select;          // add MODE_COST minus the best cost so far
+    logic               running_select;        // add the total of the block before
+    logic               late_enable;
 
     always_comb begin
-        sign_count = '0;
-        for (int k = 0; k < 64; k++) begin
-            magnitudes[24*k +: 24] = {8'd0, accumulator[k][15:0]};
-            sign_count = sign_count + 7'(accumulator[k][16]);
+        for (int q = 0; q < 4; q++) begin
+            for (int k = 0; k < 8; k++) begin
+                logic [15:0] larger;
+                larger = pick[8*q+k] ? accumulator[16*q+k] : accumulator[16*q+k+8];
+                magnitudes[18*(8*q+k) +: 18] = {3'd0, larger[14:0]};
+                signs[8*q+k]                 = larger[15];
+            end
         end
     end
 
     hadamard_carry_save #(
-        .OPERANDS (64),
-        .WIDTH    (24),
-        .ROWS     (10)
+        .OPERANDS (32),
+        .WIDTH    (18),
+        .ROWS     (10),
+        .BITS     (22)
     ) u_magnitude_rows (
         .operands (magnitudes),
+        .bits     (signs[21:0]),
         .rows     (partial_rows)
     );
 
-    clock_gate u_partial_gate (
-        .clk         (clk),
-        .enable      (final_valid),
-        .test_enable (test_enable),
-        .gated_clk   (partial_clk)
-    );
-
-    always_ff @(posedge partial_clk) begin
-        partial_q          <= partial_rows;
-        sign_count_partial <= sign_count;
-        partial_control    <= final_control;
+    always_ff @(posedge stage_clk) begin
+        partial_q       <= partial_rows;
+        partial_signs   <= signs[31:22];
+        partial_control <= final_control;
+        price_select    <= final_control.block_first && final_control.candidate != 2'd0;
+        running_select  <= !final_control.block_first;
+        late_enable     <= final_control.kind == KIND_SMALL && final_control.candidate == 2'd3;
     end
 
     always_ff @(posedge clk) begin
@@ -289,40 +311,49 @@ module hadamard_cost (
         end
     end
 
-    logic               tree_clk;
+    // A candidate's first block adds 2 * (MODE_COST - best) + 1, unless it is candidate 0, and
+    // a later block of a larger unit adds twice the running total of the blocks before. The
+    // total is then negative exactly when the candidate costs less than the best so far.
     logic               tree_valid;
+    logic               tree_late;
     control_t           tree_control;
-    logic signed [21:0] margin;          // MODE_COST minus the best cost so far
-    logic [23:0]        tree_constant;
-    logic [2*24-1:0]    tree_rows;
-    logic [23:0]        tree_sum_q;
-    logic [23:0]        tree_carry_q;
-    logic [6:0]         sign_count_q;
+    logic signed [22:0] total_q;           // total of the last block, halved
+    logic [21:0]        best;
+    logic [23:0]        price_row;
+    logic [23:0]        best_row;
+    logic [12*24-1:0]   tree_operands;
+    logic [3*24-1:0]    tree_rows;
+    logic [3*24-1:0]    tree_q;
+    logic               tree_sign;
 
-    assign tree_constant = (partial_control.kind == KIND_SMALL && partial_control.candidate != 2'd0)
-                         ? {margin, 2'b10} : 24'd2;
+    assign price_row = ({7'd0, mode_cost, 1'b1} & {24{price_select}})
+                     | ({total_q, 1'b0} & {24{running_select}});
+    assign best_row  = {~best[21], ~best, 1'b1} & {24{price_select}};
+
+    always_comb begin
+        for (int k = 0; k < 10; k++) begin
+            tree_operands[24*k +: 24] = {6'd0, partial_q[18*k +: 18]};
+        end
+        tree_operands[24*10 +: 24] = price_row;
+        tree_operands[24*11 +: 24] = best_row;
+    end
 
     hadamard_carry_save #(
-        .OPERANDS (11),
+        .OPERANDS (12),
         .WIDTH    (24),
-        .ROWS     (2)
-    ) u_final_rows (
-        .operands ({tree_constant, partial_q}),
+        .ROWS     (3),
+        .BITS     (9)
+    ) u_tree_rows (
+        .operands (tree_operands),
+        .bits     (partial_signs[8:0]),
         .rows     (tree_rows)
     );
 
-    clock_gate u_tree_gate (
-        .clk         (clk),
-        .enable      (partial_valid),
-        .test_enable (test_enable),
-        .gated_clk   (tree_clk)
-    );
-
-    always_ff @(posedge tree_clk) begin
-        tree_sum_q   <= tree_rows[23:0];
-        tree_carry_q <= tree_rows[47:24];
-        sign_count_q <= sign_count_partial;
+    always_ff @(posedge stage_clk) begin
+        tree_q       <= tree_rows;
+        tree_sign    <= partial_signs[9];
         tree_control <= partial_control;
+        tree_late    <= late_enable;
     end
 
     always_ff @(posedge clk) begin
@@ -333,27 +364,37 @@ module hadamard_cost (
         end
     end
 
-    // TOTAL AND 8x8 DECISION
-    logic               small_done;
-    logic               small_wins;
+    // TOTAL AND DECISION
+    // The total carries the rounding 1 of SATD8 as its carry in.
+    logic [2*24-1:0]    final_rows;
     logic [23:0]        total;
-    logic signed [23:0] total_q;
+    logic               wins;
     logic               total_valid;
     logic               total_won;
     /* verilator lint_off UNUSEDSIGNAL */
-    control_t           total_control;   // the tile position is spent by now
+    control_t           total_control;   // the kind and tile position are spent by now
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign total      = tree_sum_q + tree_carry_q + {17'd0, sign_count_q};
-    assign small_done = tree_valid && tree_control.kind == KIND_SMALL;
-    assign small_wins = tree_control.candidate == 2'd0 || total[23];
-    assign late_three = small_done && tree_control.candidate == 2'd3 && total[23];
+    hadamard_carry_save #(
+        .OPERANDS (3),
+        .WIDTH    (24),
+        .ROWS     (2),
+        .BITS     (1)
+    ) u_final_rows (
+        .operands (tree_q),
+        .bits     (tree_sign),
+        .rows     (final_rows)
+    );
+
+    assign total      = final_rows[23:0] + final_rows[47:24] + 24'd1;
+    assign wins       = tree_control.candidate == 2'd0 || total[23];
+    assign late_three = tree_valid && tree_late && total[23];
 
     always_ff @(posedge clk) begin
         if (tree_valid) begin
-            total_q       <= total;
+            total_q       <= total[23:1];
             total_control <= tree_control;
-            total_won     <= small_wins;
+            total_won     <= wins;
         end
     end
 
@@ -365,54 +406,26 @@ module hadamard_cost (
         end
     end
 
-    // BEST COST AND LARGE-UNIT SUMS
-    logic        large_block;
-    logic        large_valid;
-    logic [1:0]  large_candidate;
-    logic        large_last;
-    logic [21:0] large_cost;
-    logic [21:0] best;
-
-    assign large_block = total_valid && total_control.kind == KIND_LARGE;
-
+    // BEST COST
     always_ff @(posedge clk) begin
-        if (large_block) begin
-            large_cost      <= (total_control.block_first
-                                ? (total_control.candidate == 2'd0 ? 22'd0 : {6'd0, mode_cost})
-                                : large_cost) + 22'(total_q[21:2]);
-            large_candidate <= total_control.candidate;
-            large_last      <= total_control.block_last;
+        if (reset) begin
+            winner        <= '0;
+            winner_select <= {4{4'b0001}};
+        end else if (tree_valid && tree_control.block_last && wins) begin
+            winner        <= tree_control.candidate;
+            winner_select <= {4{4'b0001 << tree_control.candidate}};
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            large_valid <= 1'b0;
-        end else begin
-            large_valid <= large_block;
+            best <= '0;
+        end else if (total_valid && total_control.block_last && total_won) begin
+            best <= (total_control.candidate == 2'd0 ? 22'd0 : best) + 22'(total_q);
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            best   <= '0;
-            winner <= '0;
-        end else begin
-            if (small_done && small_wins) begin
-                winner <= tree_control.candidate;
-            end
-            if (total_valid && total_control.kind == KIND_SMALL && total_won) begin
-                best <= (total_control.candidate == 2'd0 ? 22'd0 : best) + 22'(total_q >>> 2);
-            end
-            if (large_valid && large_last && (large_candidate == 2'd0 || large_cost < best)) begin
-                best   <= large_cost;
-                winner <= large_candidate;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        margin <= signed'({6'd0, mode_cost}) - signed'(best);
-    end
+    // CHECKS
+    assert property (@(posedge clk) disable iff (reset) row_valid && keep_base[0] |-> $past(row_valid));
 
 endmodule

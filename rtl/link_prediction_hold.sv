@@ -36,6 +36,7 @@ module link_prediction_hold (
 
     logic [159:0] entry [32];
     logic [1:0]   ring_size;
+    logic [3:0]   send_near;           // an 8x8 unit's ring, one copy per four lanes
     logic [1:0]   size_now;
     logic [1:0]   recon_count;
     logic         chroma_move;
@@ -47,9 +48,11 @@ module link_prediction_hold (
     always_ff @(posedge clk) begin
         if (reset) begin
             ring_size   <= SIZE_8;
+            send_near   <= 4'b1111;
             recon_count <= '0;
         end else if (chroma_fill) begin
             ring_size   <= chroma_size;
+            send_near   <= {4{chroma_size == SIZE_8}};
             recon_count <= '0;
         end else if (chroma_recon) begin
             recon_count <= recon_count + 2'd1;
@@ -147,8 +150,14 @@ module link_prediction_hold (
     end
 
     // READS
-    assign luma_pred        = entry[{1'b0, winner, luma_tile}];
-    assign chroma_send_pred = chroma_short ? entry[16] : entry[0];
+    // A chroma send never meets a fill, so the registered ring size steers it.
+    assign luma_pred = entry[{1'b0, winner, luma_tile}];
+
+    always_comb begin
+        for (int i = 0; i < 16; i++) begin
+            chroma_send_pred[10*i +: 10] = send_near[i/4] ? entry[16][10*i +: 10] : entry[0][10*i +: 10];
+        end
+    end
 
     always_comb begin
         if (chroma_short) begin

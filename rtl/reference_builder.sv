@@ -266,8 +266,6 @@ module reference_builder (
     logic       above_right_inside;
     logic       below_left_inside;
     logic [3:0] rows_inside;                       // cells of the CTU inside the picture
-    logic [3:0] top_cells;                         // available cells above, from the left end
-    logic [3:0] left_cells;                        // available cells to the left, from the top
     logic       corner_available;
 
     assign build_luma         = build_component == 2'd0;
@@ -284,25 +282,39 @@ module reference_builder (
     assign rows_inside        = ctu_is_short ? 4'd4 : 4'd8;
     assign corner_available   = (cell_x != 3'd0 || left_exists) && (cell_y != 3'd0 || top_exists);
 
-    always_comb begin
-        if (cell_y != 3'd0) begin
-            top_cells = above_right_inside ? cells << 1 : cells;
-        end else if (!top_exists) begin
-            top_cells = 4'd0;
-        end else if ({1'b0, cell_x} + (cells << 1) <= 5'd8 || above_right_exists) begin
-            top_cells = cells << 1;
-        end else begin
-            top_cells = 4'd8 - {1'b0, cell_x};
-        end
+    // The available run above ends after the unit's own width, after twice that, or at the
+    // CTU's right edge, and the run on the left likewise at the CTU's last row inside the
+    // picture. The three ends are decoded beside the conditions that choose between them.
+    logic top_single;
+    logic top_double;
+    logic top_to_edge;
+    logic left_single;
+    logic left_double;
+    logic left_to_edge;
 
-        if (cell_x != 3'd0) begin
-            left_cells = below_left_inside ? cells << 1 : cells;
-        end else if (!left_exists) begin
-            left_cells = 4'd0;
-        end else if ({1'b0, cell_y} + (cells << 1) <= {1'b0, rows_inside}) begin
-            left_cells = cells << 1;
-        end else begin
-            left_cells = rows_inside - {1'b0, cell_y};
+    logic [15:0] mask_top_now;
+    logic [15:0] mask_left_now;
+
+    always_comb begin
+        logic top_fits;
+        logic left_fits;
+        top_fits     = {1'b0, cell_x} + (cells << 1) <= 5'd8 || above_right_exists;
+        left_fits    = {1'b0, cell_y} + (cells << 1) <= {1'b0, rows_inside};
+        top_single   = cell_y != 3'd0 && !above_right_inside;
+        top_double   = cell_y != 3'd0 ? above_right_inside : top_exists && top_fits;
+        top_to_edge  = cell_y == 3'd0 && top_exists && !top_fits;
+        left_single  = cell_x != 3'd0 && !below_left_inside;
+        left_double  = cell_x != 3'd0 ? below_left_inside : left_exists && left_fits;
+        left_to_edge = cell_x == 3'd0 && left_exists && !left_fits;
+
+        // available groups of four samples
+        for (int p = 0; p < 16; p++) begin
+            logic [4:0] group_cell;
+            group_cell       = build_luma ? 5'(p / 2) : 5'(p);
+            mask_top_now[p]  = (top_single && group_cell < 5'(cells)) || (top_double && group_cell < 5'(cells) << 1)
+                             || (top_to_edge && group_cell + 5'(cell_x) < 5'd8);
+            mask_left_now[p] = (left_single && group_cell < 5'(cells)) || (left_double && group_cell < 5'(cells) << 1)
+                             || (left_to_edge && group_cell + 5'(cell_y) < 5'(rows_inside));
         end
     end
 
@@ -342,8 +354,8 @@ module reference_builder (
     always_ff @(posedge select_clk) begin
         select_component <= build_component;
         select_size      <= build_size;
-        top_none         <= top_cells == 4'd0;
-        left_none        <= left_cells == 4'd0;
+        top_none         <= !(top_single || top_double || top_to_edge);
+        left_none        <= !(left_single || left_double || left_to_edge);
         corner_known     <= corner_available;
         corner_component <= 3'd1 << build_component;
         corner_column    <= 8'd1 << cell_x;
@@ -352,16 +364,20 @@ module reference_builder (
             for (int g = 0; g < 8; g++) begin
                 select_top[8*c+g]       <= build_component == 2'(c) && cell_x == 3'(g);
                 select_left[8*c+g]      <= build_component == 2'(c) && cell_y == 3'(g);
-                select_left_last[8*c+g] <= build_component == 2'(c) && {1'b0, cell_y} + left_cells == 4'(g + 1);
+                select_left_last[8*c+g] <= build_component == 2'(c)
+                                        && ((left_single && {1'b0, cell_y} + cells == 4'(g + 1))
+                                         || (left_double && {1'b0, cell_y} + (cells << 1) == 4'(g + 1))
+                                         || (left_to_edge && rows_inside == 4'(g + 1)));
             end
             for (int g = 0; g < 12; g++) begin
-                select_top_last[12*c+g] <= build_component == 2'(c) && {1'b0, cell_x} + top_cells == 4'(g + 1);
+                select_top_last[12*c+g] <= build_component == 2'(c)
+                                        && ((top_single && {1'b0, cell_x} + cells == 4'(g + 1))
+                                         || (top_double && {1'b0, cell_x} + (cells << 1) == 4'(g + 1))
+                                         || (top_to_edge && g == 7));
             end
         end
-        for (int p = 0; p < 16; p++) begin
-            mask_top[p]  <= build_luma ? 4'(p / 2) < top_cells : 4'(p) < top_cells;
-            mask_left[p] <= build_luma ? 4'(p / 2) < left_cells : 4'(p) < left_cells;
-        end
+        mask_top         <= mask_top_now;
+        mask_left        <= mask_left_now;
     end
 
     // WINDOWS
@@ -470,23 +486,6 @@ module reference_builder (
 
     // REFERENCE ARRAYS
     // One array per component, held until that component's next build.
-    logic       array_written;
-    logic [1:0] array_component;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            array_written <= 1'b0;
-        end else begin
-            array_written <= select_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (select_valid) begin
-            array_component <= select_component;
-        end
-    end
-
     for (genvar c = 0; c < 3; c++) begin : g_array
         localparam int ENTRIES = c == 0 ? 64 : 32;
 
@@ -521,8 +520,9 @@ module reference_builder (
         .clk             (clk),
         .reset           (reset),
         .test_enable     (test_enable),
-        .array_written   (array_written),
-        .array_component (array_component),
+        .build_valid     (select_valid),
+        .build_component (select_component),
+        .build_size      (select_size),
         .luma_size       (g_array[0].size),
         .cb_size         (g_array[1].size),
         .cr_size         (g_array[2].size),

@@ -42,31 +42,31 @@ module sao_decision (
     localparam int G_MAGNITUDE   = 4;
     localparam int G_NUMERATOR   = 5;
     localparam int G_HIGH_BITS   = 6;
-    localparam int G_LOW_BITS    = 7;
-    localparam int G_OFFSET      = 8;
-    localparam int G_JOB         = 9;
-    localparam int G_PRODUCT     = 10;
-    localparam int G_CHANGE      = 11;
-    localparam int G_COST        = 12;
-    localparam int G_LEFT_SUM    = 13;
-    localparam int G_UP_SUM      = 14;
-    localparam int G_CLASS       = 15;
-    localparam int G_CB_CLASS    = 16;      // four groups, one per class
-    localparam int G_WINDOW_IN   = 20;
-    localparam int G_FIRST       = 21;      // three groups, bands 0 to 2
-    localparam int G_WINDOW      = 24;
-    localparam int G_BAND_BEST   = 25;
-    localparam int G_CB_BAND     = 26;
-    localparam int G_CANDIDATE   = 27;
-    localparam int G_COMPARE     = 28;
-    localparam int G_LAMBDA      = 29;
-    localparam int G_LUMA_BEST   = 30;
-    localparam int G_CHROMA_BEST = 31;
-    localparam int G_TOTALS      = 32;
-    localparam int G_NEW_COST    = 33;
-    localparam int G_CHOSEN      = 34;
-    localparam int G_FINAL       = 35;
-    localparam int GROUPS        = 36;
+    localparam int G_STEP        = 7;       // three groups, quotient bits 3 to 1
+    localparam int G_LAST_BIT    = 10;
+    localparam int G_OFFSET      = 11;
+    localparam int G_JOB         = 12;
+    localparam int G_PRODUCT     = 13;
+    localparam int G_CHANGE      = 14;
+    localparam int G_COST        = 15;
+    localparam int G_LEFT_SUM    = 16;
+    localparam int G_UP_SUM      = 17;
+    localparam int G_CLASS       = 18;
+    localparam int G_CB_CLASS    = 19;      // four groups, one per class
+    localparam int G_WINDOW_IN   = 23;
+    localparam int G_FIRST       = 24;      // three groups, bands 0 to 2
+    localparam int G_WINDOW      = 27;
+    localparam int G_BAND_BEST   = 28;
+    localparam int G_CB_BAND     = 29;
+    localparam int G_CANDIDATE   = 30;
+    localparam int G_SUM         = 31;      // six groups, one per slice of the candidate costs
+    localparam int G_LAMBDA      = 37;
+    localparam int G_LUMA_BEST   = 38;
+    localparam int G_CHROMA_BEST = 39;
+    localparam int G_TOTALS      = 40;      // six groups, one per slice of the merge costs
+    localparam int G_CHOSEN      = 46;
+    localparam int G_FINAL       = 47;
+    localparam int GROUPS        = 48;
 
     typedef logic signed [35:0] cost_t;
 
@@ -84,14 +84,12 @@ module sao_decision (
         return 7'd0;
     endfunction
 
-    // Bins of a new offset, with the sign bin of a nonzero band offset.
-    function automatic logic [5:0] offset_bins(input logic [5:0] offset, input logic is_band);
-        logic [5:0] magnitude;
-        magnitude = offset[5] ? 6'(-offset) : offset;
-        if (magnitude == 6'd31) begin
+    // Bins of a new offset from its magnitude, with the sign bin of a nonzero band offset.
+    function automatic logic [5:0] offset_bins(input logic [4:0] magnitude, input logic is_band);
+        if (magnitude == 5'd31) begin
             return 6'd31 + 6'(is_band);
         end
-        return magnitude + 6'd1 + 6'(is_band && magnitude != 6'd0);
+        return 6'(magnitude) + 6'd1 + 6'(is_band && magnitude != 5'd0);
     endfunction
 
     // One restoring division step, giving {remainder, quotient bit}.
@@ -103,6 +101,11 @@ module sao_decision (
             return {widened[13:0], 1'b0};
         end
         return {14'(widened - {1'b0, divisor}), 1'b1};
+    endfunction
+
+    // a < b for two costs, from their halves side by side.
+    function automatic logic less_than(input cost_t a, input cost_t b);
+        return $signed(a[35:18]) < $signed(b[35:18]) || (a[35:18] == b[35:18] && a[17:0] < b[17:0]);
     endfunction
 
     // CLOCK GATES
@@ -211,10 +214,10 @@ module sao_decision (
     end
 
     // DIVISION PIPELINE
-    // The offset magnitude is floor((2|d| + n) / 2n), found by restoring division after a
-    // check for a quotient of 32 or more, which clips to 31. Entries are three cycles apart,
-    // so each copy of an entry's fields serves three stages.
-    logic        stage_valid [6];
+    // The offset magnitude is floor((2|d| + n) / 2n), found by restoring division one quotient
+    // bit a stage, after a check for a quotient of 32 or more, which clips to 31. Entries are
+    // three cycles apart, so each copy of an entry's fields serves three stages.
+    logic        stage_valid [8];
     logic [1:0]  entry_component;
     logic        entry_band;
     logic [4:0]  entry_index;
@@ -231,6 +234,15 @@ module sao_decision (
     logic        division_negative;
     logic [6:0]  division_left;
     logic [6:0]  division_up;
+    logic [1:0]  settled_component;
+    logic        settled_empty;
+    logic        settled_band;
+    logic [4:0]  settled_index;
+    logic [12:0] settled_count;
+    logic [22:0] settled_sum;
+    logic        settled_negative;
+    logic [6:0]  settled_left;
+    logic [6:0]  settled_up;
     logic [1:0]  waiting_component;
     logic        waiting_band;
     logic [4:0]  waiting_index;
@@ -241,21 +253,17 @@ module sao_decision (
     logic [22:0] magnitude;
     logic [24:0] numerator;
     logic [13:0] divisor;
-    logic        overflow;
-    logic [13:0] remainder_high;
-    logic [13:0] remainder_low;
-    logic        quotient_high;
-    logic [1:0]  quotient_middle;
-    logic [1:0]  quotient_low;
-    logic [3:0]  low_bits;
+    logic        partial_overflow [4];
+    logic [13:0] partial_remainder [4];
+    logic [3:0]  partial_quotient [4];      // bits found so far, the newest in bit 0
+    logic [3:0]  pending_bits [4];          // numerator bits still to come, the next in bit 3
+    logic [14:0] step_result [4];
+    logic [4:0]  clipped;
+    logic [4:0]  new_magnitude;
     logic [5:0]  new_offset;
     logic [30:0] left_params [3];
     logic [30:0] up_params [3];
     logic        component_enable [3];
-    logic [14:0] high_step;
-    logic [14:0] third_step;
-    logic [14:0] second_step;
-    logic [14:0] low_step;
 
     assign left_params[0]      = final_luma;
     assign left_params[1]      = final_cb;
@@ -271,17 +279,17 @@ module sao_decision (
     assign group_enable[G_MAGNITUDE] = stage_valid[0];
     assign group_enable[G_NUMERATOR] = stage_valid[1];
     assign group_enable[G_HIGH_BITS] = stage_valid[2];
-    assign group_enable[G_LOW_BITS]  = stage_valid[3];
-    assign group_enable[G_OFFSET]    = stage_valid[5];
+    assign group_enable[G_LAST_BIT]  = stage_valid[6];
+    assign group_enable[G_OFFSET]    = stage_valid[7];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            for (int s = 0; s < 6; s++) begin
+            for (int s = 0; s < 8; s++) begin
                 stage_valid[s] <= 1'b0;
             end
         end else begin
             stage_valid[0] <= accept;
-            for (int s = 1; s < 6; s++) begin
+            for (int s = 1; s < 8; s++) begin
                 stage_valid[s] <= stage_valid[s-1];
             end
         end
@@ -298,12 +306,12 @@ module sao_decision (
 
     // Magnitude and merge offsets
     always_ff @(posedge group_clk[G_MAGNITUDE]) begin
-        magnitude         <= entry_sum[22] ? 23'(-entry_sum) : entry_sum;
+        magnitude      <= entry_sum[22] ? 23'(-entry_sum) : entry_sum;
         entry_negative <= entry_sum[22];
         entry_left     <= (left_exists && component_enable[entry_component])
-                           ? merge_offset(left_params[entry_component], entry_band, entry_index) : 7'd0;
+                          ? merge_offset(left_params[entry_component], entry_band, entry_index) : 7'd0;
         entry_up       <= (up_exists && component_enable[entry_component])
-                           ? merge_offset(up_params[entry_component], entry_band, entry_index) : 7'd0;
+                          ? merge_offset(up_params[entry_component], entry_band, entry_index) : 7'd0;
     end
 
     // Numerator and divisor
@@ -313,54 +321,72 @@ module sao_decision (
     end
 
     // Overflow check and quotient bit 4
-    assign high_step = divide_step(numerator[18:5], numerator[4], divisor);
+    assign step_result[0] = divide_step(numerator[18:5], numerator[4], divisor);
 
     always_ff @(posedge group_clk[G_HIGH_BITS]) begin
-        overflow           <= numerator[24:5] >= 20'(divisor);
-        remainder_high     <= high_step[14:1];
-        quotient_high      <= high_step[0];
-        low_bits           <= numerator[3:0];
-        division_component <= entry_component;
-        division_band      <= entry_band;
-        division_index     <= entry_index;
-        division_count     <= entry_count;
-        division_sum       <= entry_sum;
-        division_negative  <= entry_negative;
-        division_left      <= entry_left;
-        division_up        <= entry_up;
+        partial_overflow[0]  <= numerator[24:5] >= 20'(divisor);
+        partial_remainder[0] <= step_result[0][14:1];
+        partial_quotient[0]  <= {3'd0, step_result[0][0]};
+        pending_bits[0]      <= numerator[3:0];
+        division_component   <= entry_component;
+        division_band        <= entry_band;
+        division_index       <= entry_index;
+        division_count       <= entry_count;
+        division_sum         <= entry_sum;
+        division_negative    <= entry_negative;
+        division_left        <= entry_left;
+        division_up          <= entry_up;
     end
 
-    // Quotient bits 3 and 2
-    assign third_step  = divide_step(remainder_high, low_bits[3], divisor);
-    assign second_step = divide_step(third_step[14:1], low_bits[2], divisor);
+    // Quotient bits 3, 2 and 1
+    for (genvar s = 1; s < 4; s++) begin : g_step
+        logic        overflow;
+        logic [13:0] remainder;
+        logic [3:0]  quotient;
+        logic [3:0]  bits;
 
-    always_ff @(posedge group_clk[G_LOW_BITS]) begin
-        remainder_low   <= second_step[14:1];
-        quotient_middle <= {third_step[0], second_step[0]};
-    end
+        assign group_enable[G_STEP+s-1] = stage_valid[2+s];
+        assign step_result[s]           = divide_step(partial_remainder[s-1], pending_bits[s-1][3], {division_count, 1'b0});
 
-    // Quotient bits 1 and 0
-    assign low_step = divide_step(remainder_low, low_bits[1], divisor);
-
-    always_ff @(posedge clk) begin
-        if (stage_valid[4]) begin
-            quotient_low <= {low_step[0], {low_step[14:1], low_bits[0]} >= {1'b0, divisor}};
+        always_ff @(posedge group_clk[G_STEP+s-1]) begin
+            overflow  <= partial_overflow[s-1];
+            remainder <= step_result[s][14:1];
+            quotient  <= {partial_quotient[s-1][2:0], step_result[s][0]};
+            bits      <= {pending_bits[s-1][2:0], 1'b0};
         end
+
+        assign partial_overflow[s]  = overflow;
+        assign partial_remainder[s] = remainder;
+        assign partial_quotient[s]  = quotient;
+        assign pending_bits[s]      = bits;
+    end
+
+    always_ff @(posedge group_clk[G_STEP+2]) begin
+        settled_component <= division_component;
+        settled_empty     <= division_count == 13'd0;
+        settled_band      <= division_band;
+        settled_index     <= division_index;
+        settled_count     <= division_count;
+        settled_sum       <= division_sum;
+        settled_negative  <= division_negative;
+        settled_left      <= division_left;
+        settled_up        <= division_up;
+    end
+
+    // Quotient bit 0 and the clip
+    always_ff @(posedge group_clk[G_LAST_BIT]) begin
+        clipped <= partial_overflow[3] ? 5'd31
+                 : {partial_quotient[3], {partial_remainder[3], pending_bits[3][3]} >= {1'b0, settled_count, 1'b0}};
     end
 
     // Categories 1 and 2 keep positive offsets, 3 and 4 negative ones, and bands both.
     always_comb begin
-        logic [4:0] clipped;
-        clipped = overflow ? 5'd31 : {quotient_high, quotient_middle, quotient_low};
-        if (division_count == 13'd0) begin
-            new_offset = 6'd0;
-        end else if (division_band) begin
-            new_offset = division_negative ? 6'(-{1'b0, clipped}) : {1'b0, clipped};
-        end else if (!division_index[1]) begin
-            new_offset = division_negative ? 6'd0 : {1'b0, clipped};
+        if (settled_empty || (!settled_band && settled_negative != settled_index[1])) begin
+            new_magnitude = 5'd0;
         end else begin
-            new_offset = division_negative ? 6'(-{1'b0, clipped}) : 6'd0;
+            new_magnitude = clipped;
         end
+        new_offset = settled_negative ? 6'(-{1'b0, new_magnitude}) : {1'b0, new_magnitude};
     end
 
     // JOBS
@@ -412,7 +438,7 @@ module sao_decision (
                 job_valid[s] <= 1'b0;
             end
         end else begin
-            if (stage_valid[5]) begin
+            if (stage_valid[7]) begin
                 job_phase_valid <= 1'b1;
             end else if (job_phase == 2'd2) begin
                 job_phase_valid <= 1'b0;
@@ -425,7 +451,7 @@ module sao_decision (
     end
 
     always_ff @(posedge clk) begin
-        if (stage_valid[5]) begin
+        if (stage_valid[7]) begin
             job_phase <= 2'd0;
         end else if (job_phase_valid) begin
             job_phase <= job_phase + 2'd1;
@@ -434,14 +460,14 @@ module sao_decision (
 
     always_ff @(posedge group_clk[G_OFFSET]) begin
         held_offset        <= new_offset;
-        held_rate          <= offset_bins(new_offset, division_band);
-        waiting_component <= division_component;
-        waiting_band      <= division_band;
-        waiting_index     <= division_index;
-        waiting_count     <= division_count;
-        waiting_sum       <= division_sum;
-        waiting_left      <= division_left;
-        waiting_up        <= division_up;
+        held_rate         <= offset_bins(new_magnitude, settled_band);
+        waiting_component <= settled_component;
+        waiting_band      <= settled_band;
+        waiting_index     <= settled_index;
+        waiting_count     <= settled_count;
+        waiting_sum       <= settled_sum;
+        waiting_left      <= settled_left;
+        waiting_up        <= settled_up;
     end
 
     always_comb begin
@@ -516,18 +542,44 @@ module sao_decision (
     end
 
     // MERGE DISTORTION
-    logic signed [31:0] left_change;
-    logic signed [31:0] up_change;
+    // Each sum is kept in two halves with the carry between them held in a register, which the
+    // merge costs take in.
+    logic [15:0] left_low;
+    logic        left_carry;
+    logic [15:0] left_high;
+    logic [15:0] up_low;
+    logic        up_carry;
+    logic [15:0] up_high;
+    logic [16:0] left_low_total;
+    logic [16:0] up_low_total;
 
     assign group_enable[G_LEFT_SUM] = start_read || (job_valid[2] && change_kind == JOB_LEFT);
     assign group_enable[G_UP_SUM]   = start_read || (job_valid[2] && change_kind == JOB_UP);
+    assign left_low_total           = {1'b0, left_low} + {1'b0, job_change[15:0]};
+    assign up_low_total             = {1'b0, up_low} + {1'b0, job_change[15:0]};
 
     always_ff @(posedge group_clk[G_LEFT_SUM]) begin
-        left_change <= start_read ? 32'sd0 : left_change + job_change;
+        if (start_read) begin
+            left_low   <= 16'd0;
+            left_carry <= 1'b0;
+            left_high  <= 16'd0;
+        end else begin
+            left_low   <= left_low_total[15:0];
+            left_carry <= left_low_total[16];
+            left_high  <= left_high + job_change[31:16] + 16'(left_carry);
+        end
     end
 
     always_ff @(posedge group_clk[G_UP_SUM]) begin
-        up_change <= start_read ? 32'sd0 : up_change + job_change;
+        if (start_read) begin
+            up_low   <= 16'd0;
+            up_carry <= 1'b0;
+            up_high  <= 16'd0;
+        end else begin
+            up_low   <= up_low_total[15:0];
+            up_carry <= up_low_total[16];
+            up_high  <= up_high + job_change[31:16] + 16'(up_carry);
+        end
     end
 
     // EDGE CLASSES
@@ -702,28 +754,32 @@ module sao_decision (
     end
 
     // CANDIDATES
-    // A candidate's cost is the sum of three terms, then it is compared with the best of its
-    // component in order, a later candidate winning only when strictly lower.
+    // A candidate's cost is the sum of three terms and a carry, formed six bits a stage like
+    // the merge costs, and then compared with the best of its component. The best is replaced
+    // a cycle after the comparison, a later candidate winning only when strictly lower.
+    // Candidates are at least twelve cycles apart, so the terms are held until then.
+    localparam int SUM_SLICES = 6;
+
     logic        candidate_valid;
     logic        candidate_luma;
     cost_t       candidate_first;
     cost_t       candidate_second;
     cost_t       candidate_third;
+    logic        candidate_carry;
     logic [30:0] candidate_params [2];
     logic        candidate_final;
-    logic        sum_valid;
-    logic        sum_luma;
-    cost_t       sum_partial;
-    cost_t       sum_third;
-    logic [30:0] sum_params [2];
-    logic        sum_final;
-    logic        compare_valid;
-    logic        compare_luma;
+    logic        term_luma;
+    cost_t       term_first;
+    cost_t       term_second;
+    cost_t       term_third;
+    logic        term_carry;
+    logic [30:0] term_params [2];
+    logic        sum_valid [SUM_SLICES+1];
+    logic        sum_final [SUM_SLICES+1];
+    logic [1:0]  sum_carry [SUM_SLICES+1];
     cost_t       compare_cost;
-    logic [30:0] compare_params [2];
-    logic        compare_final;
+    logic        better_final;
     cost_t       lambda_4;
-    cost_t       lambda_7;
     cost_t       lambda_12;
     cost_t       luma_best_cost;
     logic [30:0] luma_best;
@@ -735,12 +791,14 @@ module sao_decision (
 
     assign lambda_4 = cost_t'({lambda, 2'd0});
 
+    // Band luma adds seven lambdas as eight less one, the one as its complement and a carry.
     always_comb begin
         candidate_valid     = 1'b0;
         candidate_luma      = 1'b0;
         candidate_first     = class_cost;
         candidate_second    = lambda_4;
         candidate_third     = '0;
+        candidate_carry     = 1'b0;
         candidate_params[0] = {class_offsets, 3'd0, class_number, TYPE_EDGE};
         candidate_params[1] = {class_offsets, 3'd0, class_number, TYPE_EDGE};
         candidate_final     = band_done && band_component == 2'd2;
@@ -757,7 +815,9 @@ module sao_decision (
             candidate_valid     = luma_enable;
             candidate_luma      = 1'b1;
             candidate_first     = band_best_cost;
-            candidate_second    = lambda_7;
+            candidate_second    = cost_t'({lambda, 3'd0});
+            candidate_third     = ~cost_t'(lambda);
+            candidate_carry     = 1'b1;
             candidate_params[0] = {band_best_offsets, band_best_position, TYPE_BAND};
         end else if (band_done && band_component == 2'd2) begin
             candidate_valid     = chroma_enable;
@@ -769,55 +829,96 @@ module sao_decision (
         end
     end
 
-    assign luma_better   = compare_valid && compare_luma && compare_cost < luma_best_cost;
-    assign chroma_better = compare_valid && !compare_luma && compare_cost < chroma_best_cost;
-
     assign group_enable[G_CANDIDATE]   = candidate_valid;
-    assign group_enable[G_COMPARE]     = sum_valid;
     assign group_enable[G_LAMBDA]      = start_read;
     assign group_enable[G_LUMA_BEST]   = start_read || luma_better;
     assign group_enable[G_CHROMA_BEST] = start_read || chroma_better;
+    assign sum_carry[0]                = 2'(term_carry);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            sum_valid     <= 1'b0;
-            sum_final     <= 1'b0;
-            compare_valid <= 1'b0;
-            compare_final <= 1'b0;
+            for (int s = 0; s <= SUM_SLICES; s++) begin
+                sum_valid[s] <= 1'b0;
+                sum_final[s] <= 1'b0;
+            end
+            luma_better   <= 1'b0;
+            chroma_better <= 1'b0;
+            better_final  <= 1'b0;
         end else begin
-            sum_valid     <= candidate_valid;
-            sum_final     <= candidate_final;
-            compare_valid <= sum_valid;
-            compare_final <= sum_final;
+            sum_valid[0] <= candidate_valid;
+            sum_final[0] <= candidate_final;
+            for (int s = 1; s <= SUM_SLICES; s++) begin
+                sum_valid[s] <= sum_valid[s-1];
+                sum_final[s] <= sum_final[s-1];
+            end
+            luma_better   <= sum_valid[SUM_SLICES] && term_luma && less_than(compare_cost, luma_best_cost);
+            chroma_better <= sum_valid[SUM_SLICES] && !term_luma && less_than(compare_cost, chroma_best_cost);
+            better_final  <= sum_final[SUM_SLICES];
         end
     end
 
     always_ff @(posedge group_clk[G_CANDIDATE]) begin
-        sum_luma    <= candidate_luma;
-        sum_partial <= candidate_first + candidate_second;
-        sum_third   <= candidate_third;
-        sum_params  <= candidate_params;
+        term_luma   <= candidate_luma;
+        term_first  <= candidate_first;
+        term_second <= candidate_second;
+        term_third  <= candidate_third;
+        term_carry  <= candidate_carry;
+        term_params <= candidate_params;
     end
 
-    always_ff @(posedge group_clk[G_COMPARE]) begin
-        compare_luma   <= sum_luma;
-        compare_cost   <= sum_partial + sum_third;
-        compare_params <= sum_params;
+    for (genvar k = 0; k < SUM_SLICES; k++) begin : g_sum
+        logic [7:0] total;
+        logic [5:0] slice;
+        logic [1:0] carry;
+
+        assign group_enable[G_SUM+k] = sum_valid[k];
+        assign total                 = 8'(term_first[6*k +: 6]) + 8'(term_second[6*k +: 6]) + 8'(term_third[6*k +: 6])
+                                     + 8'(sum_carry[k]);
+
+        always_ff @(posedge group_clk[G_SUM+k]) begin
+            slice <= total[5:0];
+            carry <= total[7:6];
+        end
+
+        assign compare_cost[6*k +: 6] = slice;
+        assign sum_carry[k+1]         = carry;
     end
 
     // MERGE CHOICE
-    cost_t new_partial;
-    cost_t new_cost;
-    cost_t left_cost;
-    cost_t up_cost;
-    cost_t merge_bins_cost;
-    logic  choice_valid [4];
-    logic  choose_left;
-    logic  choose_up;
-    cost_t chosen_cost;
+    // The three merge costs are added up six bits a stage from the held sums, each slice taking
+    // the carry of the one below, and a merge wins only when strictly lower.
+    localparam int TOTAL_SLICES = 6;
+
+    cost_t       new_rows [3];
+    cost_t       left_rows [3];
+    cost_t       up_rows [3];
+    logic [1:0]  new_carry [TOTAL_SLICES+1];
+    logic [1:0]  left_carry_out [TOTAL_SLICES+1];
+    logic [1:0]  up_carry_out [TOTAL_SLICES+1];
+    cost_t       new_cost;
+    cost_t       left_cost;
+    cost_t       up_cost;
+    cost_t       merge_bins_cost;
+    logic        choice_valid [TOTAL_SLICES+2];
+    logic        choose_left;
+    logic        choose_up;
+    cost_t       chosen_cost;
+
+    // The merge sums are 16 times the distortion sums, with the held carry at bit 20.
+    assign new_rows[0]       = luma_best_cost;
+    assign new_rows[1]       = chroma_best_cost;
+    assign new_rows[2]       = merge_bins_cost;
+    assign left_rows[0]      = {left_high, left_low, 4'd0};
+    assign left_rows[1]      = cost_t'({left_carry, 20'd0});
+    assign left_rows[2]      = cost_t'(lambda);
+    assign up_rows[0]        = {up_high, up_low, 4'd0};
+    assign up_rows[1]        = cost_t'({up_carry, 20'd0});
+    assign up_rows[2]        = left_exists ? cost_t'({lambda, 1'b0}) : cost_t'(lambda);
+    assign new_carry[0]      = 2'd0;
+    assign left_carry_out[0] = 2'd0;
+    assign up_carry_out[0]   = 2'd0;
 
     always_ff @(posedge group_clk[G_LAMBDA]) begin
-        lambda_7        <= cost_t'({lambda, 3'd0}) - cost_t'(lambda);
         lambda_12       <= cost_t'({lambda, 3'd0}) + cost_t'({lambda, 2'd0});
         merge_bins_cost <= (left_exists && up_exists) ? cost_t'({lambda, 1'b0})
                          : (left_exists || up_exists) ? cost_t'(lambda) : '0;
@@ -825,49 +926,73 @@ module sao_decision (
 
     always_ff @(posedge group_clk[G_LUMA_BEST]) begin
         luma_best_cost <= start_read ? (luma_enable ? cost_t'(lambda) : '0) : compare_cost;
-        luma_best      <= start_read ? '0 : compare_params[0];
+        luma_best      <= start_read ? '0 : term_params[0];
     end
 
     always_ff @(posedge group_clk[G_CHROMA_BEST]) begin
         chroma_best_cost <= start_read ? (chroma_enable ? cost_t'(lambda) : '0) : compare_cost;
-        cb_best          <= start_read ? '0 : compare_params[0];
-        cr_best          <= start_read ? '0 : compare_params[1];
+        cb_best          <= start_read ? '0 : term_params[0];
+        cr_best          <= start_read ? '0 : term_params[1];
     end
 
-    assign choose_up                = any_enable && up_exists && up_cost < chosen_cost;
-    assign group_enable[G_TOTALS]   = choice_valid[0];
-    assign group_enable[G_NEW_COST] = choice_valid[1];
-    assign group_enable[G_CHOSEN]   = choice_valid[2];
-    assign group_enable[G_FINAL]    = choice_valid[3];
+    for (genvar k = 0; k < TOTAL_SLICES; k++) begin : g_total
+        logic [7:0] new_sum;
+        logic [7:0] left_sum;
+        logic [7:0] up_sum;
+        logic [5:0] new_slice;
+        logic [5:0] left_slice;
+        logic [5:0] up_slice;
+        logic [1:0] new_out;
+        logic [1:0] left_out;
+        logic [1:0] up_out;
+
+        assign group_enable[G_TOTALS+k] = choice_valid[k];
+        assign new_sum  = 8'(new_rows[0][6*k +: 6]) + 8'(new_rows[1][6*k +: 6]) + 8'(new_rows[2][6*k +: 6])
+                        + 8'(new_carry[k]);
+        assign left_sum = 8'(left_rows[0][6*k +: 6]) + 8'(left_rows[1][6*k +: 6]) + 8'(left_rows[2][6*k +: 6])
+                        + 8'(left_carry_out[k]);
+        assign up_sum   = 8'(up_rows[0][6*k +: 6]) + 8'(up_rows[1][6*k +: 6]) + 8'(up_rows[2][6*k +: 6])
+                        + 8'(up_carry_out[k]);
+
+        always_ff @(posedge group_clk[G_TOTALS+k]) begin
+            new_slice  <= new_sum[5:0];
+            new_out    <= new_sum[7:6];
+            left_slice <= left_sum[5:0];
+            left_out   <= left_sum[7:6];
+            up_slice   <= up_sum[5:0];
+            up_out     <= up_sum[7:6];
+        end
+
+        assign new_cost[6*k +: 6]  = new_slice;
+        assign left_cost[6*k +: 6] = left_slice;
+        assign up_cost[6*k +: 6]   = up_slice;
+        assign new_carry[k+1]      = new_out;
+        assign left_carry_out[k+1] = left_out;
+        assign up_carry_out[k+1]   = up_out;
+    end
+
+    assign choose_up              = any_enable && up_exists && less_than(up_cost, chosen_cost);
+    assign group_enable[G_CHOSEN] = choice_valid[TOTAL_SLICES];
+    assign group_enable[G_FINAL]  = choice_valid[TOTAL_SLICES+1];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            for (int s = 0; s < 4; s++) begin
+            for (int s = 0; s < TOTAL_SLICES + 2; s++) begin
                 choice_valid[s] <= 1'b0;
             end
             final_write <= 1'b0;
         end else begin
-            choice_valid[0] <= compare_final;
-            for (int s = 1; s < 4; s++) begin
+            choice_valid[0] <= better_final;
+            for (int s = 1; s < TOTAL_SLICES + 2; s++) begin
                 choice_valid[s] <= choice_valid[s-1];
             end
-            final_write <= choice_valid[3];
+            final_write <= choice_valid[TOTAL_SLICES+1];
         end
     end
 
-    always_ff @(posedge group_clk[G_TOTALS]) begin
-        new_partial <= luma_best_cost + chroma_best_cost;
-        left_cost   <= ($signed(36'(left_change)) <<< 4) + cost_t'(lambda);
-        up_cost     <= ($signed(36'(up_change)) <<< 4) + (left_exists ? cost_t'({lambda, 1'b0}) : cost_t'(lambda));
-    end
-
-    always_ff @(posedge group_clk[G_NEW_COST]) begin
-        new_cost <= new_partial + merge_bins_cost;
-    end
-
     always_ff @(posedge group_clk[G_CHOSEN]) begin
-        choose_left <= any_enable && left_exists && left_cost < new_cost;
-        chosen_cost <= (any_enable && left_exists && left_cost < new_cost) ? left_cost : new_cost;
+        choose_left <= any_enable && left_exists && less_than(left_cost, new_cost);
+        chosen_cost <= (any_enable && left_exists && less_than(left_cost, new_cost)) ? left_cost : new_cost;
     end
 
     // FINAL PARAMETERS

@@ -91,30 +91,59 @@ module sao_statistics (
                 sign_a[0] && sign_b[0]};
     endfunction
 
-    // Sum of the 11-bit differences selected by a mask, as a balanced tree.
-    function automatic logic [14:0] masked_sum(input logic [15:0] mask, input logic [175:0] values);
-        logic [14:0] level [5][16];
-        for (int i = 0; i < 16; i++) begin
-            level[0][i] = mask[i] ? 15'(signed'(values[11*i +: 11])) : 15'd0;
-        end
-        for (int l = 1; l < 5; l++) begin
-            for (int i = 0; i < (16 >> l); i++) begin
-                level[l][i] = level[l-1][2*i] + level[l-1][2*i+1];
-            end
-            for (int i = 16 >> l; i < 16; i++) begin
-                level[l][i] = 15'd0;
-            end
-        end
-        return level[4][0];
+    // Sum of two differences, in carry-select form: two halves, the upper one done for both
+    // carries. The synthesis builds a plain add here as a ripple chain that the layout cannot
+    // meet.
+    function automatic logic [11:0] pair_sum(input logic [10:0] first, input logic [10:0] second);
+        logic [6:0] low;
+        logic [5:0] high;
+        logic [5:0] high_carry;
+        low        = {1'b0, first[5:0]} + {1'b0, second[5:0]};
+        high       = {first[10], first[10:6]} + {second[10], second[10:6]};
+        high_carry = {first[10], first[10:6]} + {second[10], second[10:6]} + 6'd1;
+        return {low[6] ? high_carry : high, low[5:0]};
     endfunction
 
-    function automatic logic [4:0] mask_count(input logic [15:0] mask);
-        logic [4:0] count;
-        count = 5'd0;
-        for (int i = 0; i < 16; i++) begin
-            count = count + 5'(mask[i]);
+    // Row of one sample pair for one entry, from the pair's mask bits: the sum of the selected
+    // differences in bits 11:0 and their number in bits 16:15. Every row carries a bias of
+    // 2048, also an empty one, so rows are never negative and the carry-save sum of a tile is
+    // exact, with the count kept apart from the sum. A tile therefore adds 16,384 to every entry.
+    function automatic logic [19:0] pair_row(input logic [1:0] mask, input logic [10:0] first,
+                                            input logic [10:0] second, input logic [11:0] both);
+        case (mask)
+            2'b00:   return 20'h00800;
+            2'b01:   return {5'b00001, 3'd0, !first[10], first};
+            2'b10:   return {5'b00001, 3'd0, !second[10], second};
+            default: return {5'b00010, 3'd0, !both[11], both[10:0]};
+        endcase
+    endfunction
+
+    // Carry-save addition of three rows, as {carry, sum}.
+    function automatic logic [39:0] compress(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+        logic [19:0] sum;
+        logic [19:0] carry;
+        sum   = a ^ b ^ c;
+        carry = {(a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0]), 1'b0};
+        return {carry, sum};
+    endfunction
+
+    // Eight rows reduced to a sum and a carry row in four levels.
+    function automatic logic [39:0] reduce_rows(input logic [159:0] rows);
+        logic [19:0] row [8];
+        logic [39:0] first;
+        logic [39:0] second;
+        logic [39:0] third;
+        logic [39:0] fourth;
+        logic [39:0] fifth;
+        for (int i = 0; i < 8; i++) begin
+            row[i] = rows[20*i +: 20];
         end
-        return count;
+        first  = compress(row[0], row[1], row[2]);
+        second = compress(row[3], row[4], row[5]);
+        third  = compress(first[19:0], first[39:20], second[19:0]);
+        fourth = compress(second[39:20], row[6], row[7]);
+        fifth  = compress(third[19:0], third[39:20], fourth[19:0]);
+        return compress(fifth[19:0], fifth[39:20], fourth[39:20]);
     endfunction
 
     // CTU RECORDS
@@ -199,8 +228,8 @@ module sao_statistics (
     assign last_row      = (component == 2'd0) ? (active_short ? 4'd7 : 4'd15) : (active_short ? 4'd3 : 4'd7);
     assign last_tile     = tile_row == last_row && tile_column == last_column;
     assign op_accepted   = rowbuf_op_valid && rowbuf_op_grant;
-    assign load_op       = (step == S_READ || step == S_WRITE) && op_count != words_in_step
-                        && (!rowbuf_op_valid || op_accepted);
+    assign load_op       = op_count != words_in_step && ((step == S_READ && (!rowbuf_op_valid || op_accepted))
+                                                 || (step == S_WRITE && !rowbuf_op_valid));
     assign ops_done      = op_count == words_in_step && (!rowbuf_op_valid || op_accepted);
     assign tile_issue    = step == S_TILES && !sweep && tile_credit;
     assign read_issue    = step == S_TILES && (sweep || tile_credit);
@@ -320,14 +349,16 @@ module sao_statistics (
     end
 
     // STORE READS
+    // Tiles of a component are read in raster order, so their index counts up from the
+    // component's first tile.
     logic [8:0] tile_index;
 
-    always_comb begin
-        case (component)
-            2'd0:    tile_index = {1'b0, tile_row, tile_column};
-            2'd1:    tile_index = {3'b100, tile_row[2:0], tile_column[2:0]};
-            default: tile_index = {3'b101, tile_row[2:0], tile_column[2:0]};
-        endcase
+    always_ff @(posedge clk) begin
+        if (step == S_WAIT) begin
+            tile_index <= (component == 2'd0) ? 9'd0 : (component == 2'd1) ? 9'd256 : 9'd320;
+        end else if (read_issue) begin
+            tile_index <= tile_index + 9'd1;
+        end
     end
 
     assign recon_read_valid  = read_issue;
@@ -381,7 +412,7 @@ module sao_statistics (
     // because its right-hand neighbors are in A.
     logic         tile_clk;
     logic [159:0] a_rec;
-    logic [175:0] a_diff;
+    logic [159:0] a_source;
     logic         a_tile;
     logic         a_sweep;
     logic [1:0]   a_component;
@@ -394,7 +425,7 @@ module sao_statistics (
     logic [1:0]   b_component;
     logic [3:0]   b_row;
     logic [3:0]   b_column;
-    logic [175:0] arriving_diff;
+    logic [175:0] a_diff;
     logic         shifted;
     logic         fire;
     logic         edge_fire;
@@ -407,13 +438,15 @@ module sao_statistics (
         .gated_clk   (tile_clk)
     );
 
+    // The source and recon stores lie at opposite edges, so both tiles are registered before
+    // the difference is taken.
     for (genvar i = 0; i < 16; i++) begin : g_difference
-        assign arriving_diff[11*i +: 11] = {1'b0, source_read_data[10*i +: 10]} - {1'b0, recon_read_data[10*i +: 10]};
+        assign a_diff[11*i +: 11] = {1'b0, a_source[10*i +: 10]} - {1'b0, a_rec[10*i +: 10]};
     end
 
     always_ff @(posedge tile_clk) begin
         a_rec       <= recon_read_data;
-        a_diff      <= arriving_diff;
+        a_source    <= source_read_data;
         a_sweep     <= slot_sweep[1];
         a_component <= slot_component[1];
         a_row       <= slot_row[1];
@@ -638,12 +671,16 @@ module sao_statistics (
         end
     end
 
+    // A write is issued only from an idle port, one cycle after the one before was taken, so
+    // the write data does not wait for the grant. The writes hide behind the drain.
     always_ff @(posedge clk) begin
         if (load_op) begin
-            rowbuf_op_write      <= step == S_WRITE;
-            rowbuf_op_word       <= ((component == 2'd0) ? 5'd0 : (component == 2'd1) ? 5'd10 : 5'd15) + {1'b0, op_count};
+            rowbuf_op_write  <= step == S_WRITE;
+            rowbuf_op_word   <= ((component == 2'd0) ? 5'd0 : (component == 2'd1) ? 5'd10 : 5'd15) + {1'b0, op_count};
+            op_relative_word <= op_count;
+        end
+        if (step == S_WRITE && !rowbuf_op_valid) begin
             rowbuf_op_write_data <= line_word;
-            op_relative_word     <= op_count;
         end
         read_word[0] <= op_relative_word;
         read_word[1] <= read_word[0];
@@ -749,9 +786,11 @@ module sao_statistics (
     logic [1:0]   class_component;
     logic [3:0]   class_mask [4][16];
     logic [175:0] class_diff;
+    logic [175:0] class_band_diff;          // copy for the band entries, to halve the fan-out
     logic [43:0]  class_deferred_diff;
-    logic [3:0]   class_band [16];          // low bits of each sample's band
-    logic [15:0]  class_in_sweep;           // the sample's band belongs to this read
+    logic [11:0]  class_pair [8];           // sample pairs of the tile
+    logic [11:0]  class_deferred_pair [2];  // sample pairs of the deferred row
+    logic [15:0]  class_band [16];          // one-hot band of this read, empty for the other read's bands
 
     clock_gate u_class_gate (
         .clk         (clk),
@@ -763,14 +802,20 @@ module sao_statistics (
     always_ff @(posedge class_clk) begin
         class_mask      <= edge_mask;
         class_diff      <= b_diff;
+        class_band_diff <= b_diff;
         class_component <= b_component;
         class_sweep     <= b_sweep;
         for (int c = 0; c < 4; c++) begin
             class_deferred_diff[11*c +: 11] <= line_diff[0][c];
         end
+        for (int p = 0; p < 8; p++) begin
+            class_pair[p] <= pair_sum(b_diff[22*p +: 11], b_diff[22*p+11 +: 11]);
+        end
+        for (int p = 0; p < 2; p++) begin
+            class_deferred_pair[p] <= pair_sum(line_diff[0][2*p], line_diff[0][2*p+1]);
+        end
         for (int i = 0; i < 16; i++) begin
-            class_band[i]     <= b_rec[10*i+5 +: 4];
-            class_in_sweep[i] <= b_rec[10*i+9] == b_sweep;
+            class_band[i] <= (b_rec[10*i+9] == b_sweep) ? 16'd1 << b_rec[10*i+5 +: 4] : 16'd0;
         end
     end
 
@@ -785,25 +830,31 @@ module sao_statistics (
     end
 
     // TILE SUMS
+    // Each entry's sum and count leave in carry-save form, and the accumulator takes both rows.
     logic        sum_clk;
     logic        sum_valid;
     logic        sum_end;
     logic        sum_sweep;
     logic [1:0]  sum_component;
     logic [14:0] tile_sum [ENTRIES];
-    logic [4:0]  tile_count [ENTRIES];
-    logic [14:0] tile_sum_next [ENTRIES];
-    logic [4:0]  tile_count_next [ENTRIES];
+    logic [13:0] tile_carry [ENTRIES];      // carry row bits 14:1
+    logic [4:0]  tile_count_sum [ENTRIES];
+    logic [3:0]  tile_count_carry [ENTRIES]; // carry row bits 4:1 of the count
+    logic [39:0] tile_rows_next [ENTRIES];
 
-    logic [175:0] edge_values [4];
+    logic [175:0] edge_values [2];
+    logic [11:0]  edge_pairs [2][8];
     logic [15:0]  entry_mask [ENTRIES];
+    logic [159:0] entry_rows [ENTRIES];
 
     assign edge_values[0] = class_diff;
     assign edge_values[1] = {class_diff[131:0], class_deferred_diff};
-    assign edge_values[2] = {class_diff[131:0], class_deferred_diff};
-    assign edge_values[3] = {class_diff[131:0], class_deferred_diff};
 
     always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            edge_pairs[0][p] = class_pair[p];
+            edge_pairs[1][p] = (p < 2) ? class_deferred_pair[p] : class_pair[p-2];
+        end
         for (int e = 0; e < 4; e++) begin
             for (int k = 0; k < 4; k++) begin
                 for (int i = 0; i < 16; i++) begin
@@ -813,14 +864,27 @@ module sao_statistics (
         end
         for (int b = 0; b < BANDS; b++) begin
             for (int i = 0; i < 16; i++) begin
-                entry_mask[16+b][i] = class_in_sweep[i] && class_band[i] == 4'(b);
+                entry_mask[16+b][i] = class_band[i][b];
+            end
+        end
+        for (int n = 0; n < ENTRIES; n++) begin
+            for (int p = 0; p < 8; p++) begin
+                if (n < 4) begin
+                    entry_rows[n][20*p +: 20] = pair_row(entry_mask[n][2*p +: 2], edge_values[0][22*p +: 11],
+                                                         edge_values[0][22*p+11 +: 11], edge_pairs[0][p]);
+                end else if (n < 16) begin
+                    entry_rows[n][20*p +: 20] = pair_row(entry_mask[n][2*p +: 2], edge_values[1][22*p +: 11],
+                                                         edge_values[1][22*p+11 +: 11], edge_pairs[1][p]);
+                end else begin
+                    entry_rows[n][20*p +: 20] = pair_row(entry_mask[n][2*p +: 2], class_band_diff[22*p +: 11],
+                                                         class_band_diff[22*p+11 +: 11], class_pair[p]);
+                end
             end
         end
     end
 
     for (genvar n = 0; n < ENTRIES; n++) begin : g_tile_sum
-        assign tile_sum_next[n]   = masked_sum(entry_mask[n], (n < 16) ? edge_values[n/4] : class_diff);
-        assign tile_count_next[n] = mask_count(entry_mask[n]);
+        assign tile_rows_next[n] = reduce_rows(entry_rows[n]);
     end
 
     clock_gate u_sum_gate (
@@ -831,8 +895,12 @@ module sao_statistics (
     );
 
     always_ff @(posedge sum_clk) begin
-        tile_sum      <= tile_sum_next;
-        tile_count    <= tile_count_next;
+        for (int n = 0; n < ENTRIES; n++) begin
+            tile_sum[n]         <= tile_rows_next[n][14:0];
+            tile_carry[n]       <= tile_rows_next[n][34:21];
+            tile_count_sum[n]   <= tile_rows_next[n][19:15];
+            tile_count_carry[n] <= tile_rows_next[n][39:36];
+        end
         sum_component <= class_component;
         sum_sweep     <= class_sweep;
     end
@@ -851,6 +919,11 @@ module sao_statistics (
     // Draining shifts the entries towards entry 0 and fills with zeros, which also clears
     // them for the next sweep. After reset one silent drain clears them. After a band-only
     // sweep the edge entries hold zeros and leave silently.
+    // Sums and counts are kept in slices of four bits, each with the carry out of the slice
+    // below held in a register. The carries are resolved as entry 0 leaves for the head.
+    localparam int SLICES = 6;              // of a sum, the last one three bits
+    localparam int COUNT_SLICES = 4;        // of a count, the last one a single bit
+
     logic        edge_clk;
     logic        band_clk;
     logic        shift;
@@ -858,11 +931,18 @@ module sao_statistics (
     logic [5:0]  drain_index;
     logic [1:0]  drain_component;
     logic        drain_sweep;
+    logic        drain_short;
     logic [22:0] accumulated_sum [ENTRIES];
-    logic [12:0] accumulated_count [ENTRIES];
+    logic [1:0]  accumulated_carry [ENTRIES][SLICES-1];
+    logic [12:0] counted [ENTRIES];
+    logic [1:0]  counted_carry [ENTRIES][COUNT_SLICES-1];
+
+    logic        head_valid;
+    logic        head_load;
 
     assign drain_silent = drain_sweep && drain_index < 6'd16;
-    assign shift        = clearing || (drain_active && (drain_silent || decision_ready));
+    assign head_load    = drain_active && !drain_silent && (!head_valid || decision_ready);
+    assign shift        = clearing || (drain_active && (drain_silent || head_load));
 
     clock_gate u_edge_gate (
         .clk         (clk),
@@ -880,9 +960,22 @@ module sao_statistics (
 
     for (genvar n = 0; n < ENTRIES; n++) begin : g_accumulator
         localparam int NEXT = (n + 1) % ENTRIES;
+        localparam bit LAST = n == ENTRIES - 1;
         logic        entry_clk;
         logic [22:0] total;
+        logic [1:0]  carry [SLICES-1];
         logic [12:0] count;
+        logic [1:0]  count_carry [COUNT_SLICES-1];
+        logic [23:0] total_row;
+        logic [23:0] sum_row;
+        logic [23:0] carry_row;
+        logic [1:0]  carry_in [SLICES];
+        logic [5:0]  slice_total [SLICES];
+        logic [15:0] count_row;
+        logic [15:0] count_sum_row;
+        logic [15:0] count_carry_row;
+        logic [1:0]  count_carry_in [COUNT_SLICES];
+        logic [5:0]  count_slice_total [COUNT_SLICES];
 
         if (n < 16) begin : g_edge
             assign entry_clk = edge_clk;
@@ -890,18 +983,56 @@ module sao_statistics (
             assign entry_clk = band_clk;
         end
 
+        assign total_row       = {1'b0, total};
+        assign sum_row         = 24'(tile_sum[n]);
+        assign carry_row       = 24'({tile_carry[n], 1'b0});
+        assign count_row       = {3'd0, count};
+        assign count_sum_row   = 16'(tile_count_sum[n]);
+        assign count_carry_row = 16'({tile_count_carry[n], 1'b0});
+
+        always_comb begin
+            carry_in[0]       = 2'd0;
+            count_carry_in[0] = 2'd0;
+            for (int k = 1; k < SLICES; k++) begin
+                carry_in[k] = carry[k-1];
+            end
+            for (int k = 1; k < COUNT_SLICES; k++) begin
+                count_carry_in[k] = count_carry[k-1];
+            end
+            for (int k = 0; k < SLICES; k++) begin
+                slice_total[k] = 6'(total_row[4*k +: 4]) + 6'(sum_row[4*k +: 4]) + 6'(carry_row[4*k +: 4])
+                               + 6'(carry_in[k]);
+            end
+            for (int k = 0; k < COUNT_SLICES; k++) begin
+                count_slice_total[k] = 6'(count_row[4*k +: 4]) + 6'(count_sum_row[4*k +: 4])
+                                     + 6'(count_carry_row[4*k +: 4]) + 6'(count_carry_in[k]);
+            end
+        end
+
         always_ff @(posedge entry_clk) begin
             if (shift) begin
-                total <= (n == ENTRIES - 1) ? 23'd0 : accumulated_sum[NEXT];
-                count <= (n == ENTRIES - 1) ? 13'd0 : accumulated_count[NEXT];
+                total       <= LAST ? 23'd0 : accumulated_sum[NEXT];
+                carry       <= LAST ? '{default: 2'd0} : accumulated_carry[NEXT];
+                count       <= LAST ? 13'd0 : counted[NEXT];
+                count_carry <= LAST ? '{default: 2'd0} : counted_carry[NEXT];
             end else begin
-                total <= total + 23'(signed'(tile_sum[n]));
-                count <= count + 13'(tile_count[n]);
+                for (int k = 0; k < SLICES - 1; k++) begin
+                    total[4*k +: 4] <= slice_total[k][3:0];
+                    carry[k]        <= slice_total[k][5:4];
+                end
+                total[22:20] <= slice_total[SLICES-1][2:0];
+                for (int k = 0; k < COUNT_SLICES - 1; k++) begin
+                    count[4*k +: 4] <= count_slice_total[k][3:0];
+                    count_carry[k]  <= count_slice_total[k][5:4];
+                end
+                count[12] <= count_slice_total[COUNT_SLICES-1][0];
             end
         end
 
         assign accumulated_sum[n]   = total;
-        assign accumulated_count[n] = count;
+        assign accumulated_carry[n] = carry;
+        assign counted[n]           = count;
+        assign counted_carry[n]     = count_carry;
     end
 
     always_ff @(posedge clk) begin
@@ -926,15 +1057,73 @@ module sao_statistics (
         if (sum_end) begin
             drain_component <= sum_component;
             drain_sweep     <= sum_sweep;
+            drain_short     <= active_short;
         end
     end
 
-    assign stats_valid     = drain_active && !drain_silent;
-    assign stats_component = drain_component;
-    assign stats_is_band   = drain_index >= 6'd16;
-    assign stats_index     = stats_is_band ? {drain_sweep, drain_index[3:0]} : drain_index[4:0];
-    assign stats_count     = accumulated_count[0];
-    assign stats_sum       = accumulated_sum[0];
+    // HEAD
+    // Entry 0 leaves through a register of its own, which resolves the carries and takes off
+    // the tile bias. A tile adds 16,384, so a read of 256, 128, 64 or 32 tiles leaves 2^22,
+    // 2^21, 2^20 or 2^19.
+    logic        head_clk;
+    logic [22:0] bias;
+    logic [22:0] pending_carries;
+    logic [12:0] pending_count_carries;
+    logic [1:0]  head_component;
+    logic [4:0]  head_index;
+    logic        head_band;
+    logic [12:0] head_count;
+    logic [22:0] head_sum;
+
+    always_comb begin
+        case ({drain_component == 2'd0, drain_short})
+            2'b11:   bias = 23'h200000;
+            2'b10:   bias = 23'h400000;
+            2'b01:   bias = 23'h080000;
+            default: bias = 23'h100000;
+        endcase
+        pending_carries = 23'd0;
+        for (int k = 0; k < SLICES - 1; k++) begin
+            pending_carries[4*k+4 +: 2] = accumulated_carry[0][k];
+        end
+        pending_count_carries = 13'd0;
+        for (int k = 0; k < COUNT_SLICES - 2; k++) begin
+            pending_count_carries[4*k+4 +: 2] = counted_carry[0][k];
+        end
+        pending_count_carries[12] = counted_carry[0][COUNT_SLICES-2][0];
+    end
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            head_valid <= 1'b0;
+        end else if (head_load) begin
+            head_valid <= 1'b1;
+        end else if (decision_ready) begin
+            head_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge head_clk) begin
+        head_component <= drain_component;
+        head_band      <= drain_index >= 6'd16;
+        head_index     <= (drain_index >= 6'd16) ? {drain_sweep, drain_index[3:0]} : drain_index[4:0];
+        head_count     <= counted[0] + pending_count_carries;
+        head_sum       <= accumulated_sum[0] + pending_carries - bias;
+    end
+
+    assign stats_valid     = head_valid;
+    assign stats_component = head_component;
+    assign stats_is_band   = head_band;
+    assign stats_index     = head_index;
+    assign stats_count     = head_count;
+    assign stats_sum       = head_sum;
 
     // CHECKS
     always_ff @(posedge clk) begin

@@ -7,6 +7,9 @@ module transform_link (
     // SENDS, one cycle ahead of the port
     input  logic         send_valid,
     input  logic [1:0]   send_source,      // predictor 0, 8x8 winner 1, chroma hold 2
+    input  logic [3:0]   send_from_winner, // send_source decoded, one copy per four lanes
+    input  logic [3:0]   send_from_hold,
+    input  logic [3:0]   send_from_pred,
     input  logic         send_last,
     input  logic [1:0]   send_component,
     input  logic [1:0]   send_size,        // tag size code
@@ -22,6 +25,7 @@ module transform_link (
     input  logic         candidate_fill,
     input  logic [1:0]   candidate_index,
     input  logic [1:0]   winner,
+    input  logic [15:0]  winner_select,    // one-hot winner, one copy per four lanes
     input  logic         late_three,       // candidate 3 wins in this cycle
     input  logic         chroma_fill,
     input  logic [1:0]   chroma_size,
@@ -139,7 +143,9 @@ module transform_link (
     logic         luma8_send;
     logic [4:0]   unit_number;
     logic [7:0]   send_tag;
+    logic [159:0] winner_head;
     logic [159:0] send_pred;
+    logic [15:0]  late_lane;
     (* keep *) logic [175:0] residual;
     (* keep *) logic [175:0] residual_three;
     logic         send_clk;
@@ -150,11 +156,17 @@ module transform_link (
     assign chroma_send = send_valid && send_source == SOURCE_HOLD;
 
     always_comb begin
-        case (send_source)
-            SOURCE_WINNER: send_pred = candidate_head[winner];
-            SOURCE_HOLD:   send_pred = chroma_send_pred;
-            default:       send_pred = pred_data;
-        endcase
+        for (int i = 0; i < 16; i++) begin
+            winner_head[10*i +: 10] = '0;
+            for (int c = 0; c < 4; c++) begin
+                winner_head[10*i +: 10] = winner_head[10*i +: 10]
+                                        | (candidate_head[c][10*i +: 10] & {10{winner_select[4*(i/4)+c]}});
+            end
+            send_pred[10*i +: 10] = (winner_head[10*i +: 10] & {10{send_from_winner[i/4]}})
+                                  | (chroma_send_pred[10*i +: 10] & {10{send_from_hold[i/4]}})
+                                  | (pred_data[10*i +: 10] & {10{send_from_pred[i/4]}});
+            late_lane[i]          = send_from_winner[i/4] && late_three;
+        end
     end
 
     always_comb begin
@@ -172,7 +184,9 @@ module transform_link (
     );
 
     always_ff @(posedge send_clk) begin
-        xfm_res_data <= winner_send && late_three ? residual_three : residual;
+        for (int i = 0; i < 16; i++) begin
+            xfm_res_data[11*i +: 11] <= late_lane[i] ? residual_three[11*i +: 11] : residual[11*i +: 11];
+        end
     end
 
     // The tag is a control output, so it is known from reset on.
@@ -292,14 +306,16 @@ module transform_link (
 
     // HELD PREDICTION
     // The held tile for the beat due now (the 8x8 winner's or a chroma one), registered
-    // beside the input register.
+    // beside the input register, and which of the two predictions the beat takes.
     logic [159:0] held_pred;
+    logic [3:0]   recon_from_held;      // one copy per four lanes
 
     assign luma_tile    = return_quad(expect_unit.order, expect_index[1:0]);
     assign chroma_recon = expect_valid && expect_unit.component != 2'd0;
 
     always_ff @(posedge rec_clk) begin
-        held_pred <= expect_unit.component == 2'd0 ? luma_pred : chroma_recon_pred;
+        held_pred       <= expect_unit.component == 2'd0 ? luma_pred : chroma_recon_pred;
+        recon_from_held <= {4{expect_unit.component != 2'd0 || expect_unit.luma8}};
     end
 
     // RECONSTRUCTION
@@ -316,11 +332,10 @@ module transform_link (
     assign tile_y       = check_unit.y + {1'b0, check_tile[5:3]};
     assign tag_mismatch = check_valid && (!rec_valid_q || rec_tag_q != check_unit.tag);
 
-    assign recon_pred = check_unit.component == 2'd0 && !check_unit.luma8 ? pred_data : held_pred;
-
     always_comb begin
         for (int i = 0; i < 16; i++) begin
             logic signed [11:0] value;
+            recon_pred[10*i +: 10] = recon_from_held[i/4] ? held_pred[10*i +: 10] : pred_data[10*i +: 10];
             value = signed'({2'b00, recon_pred[10*i +: 10]}) + 12'(signed'(rec_data_q[11*i +: 11]));
             if (value < 0) begin
                 reconstructed[10*i +: 10] = '0;

@@ -134,6 +134,11 @@ module unit_scheduler (
     logic       pass_half;
     logic       previous_released;       // the CTU before has released its last unit
     logic       start_source;
+    logic [1:0] half_next [2];
+    logic       receive_next;
+    logic       start_next;
+    logic       start_full;              // the half to start next is full
+    logic       receive_at_start;        // the half to receive next is the one to start next
 
     logic [6:0] next_x;
     logic [6:0] next_y;
@@ -149,7 +154,9 @@ module unit_scheduler (
     logic       row_end;
     logic       picture_end;
 
-    assign start_source = half_state[start_half] == HALF_FULL || (ctu_received && receive_half == start_half);
+    // The state of the half to start is kept in two flags, since ctu_start steers the row-buffer
+    // prefetch in the same cycle.
+    assign start_source = start_full || (ctu_received && receive_at_start);
     assign ctu_start    = !reset && config_ready && units_ready && previous_released && start_source;
 
     // A picture's size comes from the configuration at its first CTU and is kept as its
@@ -166,6 +173,23 @@ module unit_scheduler (
     assign ctu_pic_width = width_now;
     assign ctu_short     = short_now;
 
+    always_comb begin
+        half_next    = half_state;
+        receive_next = receive_half;
+        start_next   = start_half;
+        if (ctu_received) begin
+            half_next[receive_half] = HALF_FULL;
+            receive_next            = !receive_half;
+        end
+        if (pass_done) begin
+            half_next[pass_half] = HALF_FREE;
+        end
+        if (ctu_start) begin
+            half_next[start_half] = HALF_BUSY;
+            start_next            = !start_half;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             half_state[0]     <= HALF_FREE;
@@ -173,24 +197,24 @@ module unit_scheduler (
             receive_half      <= 1'b0;
             start_half        <= 1'b0;
             pass_half         <= 1'b0;
+            start_full        <= 1'b0;
+            receive_at_start  <= 1'b1;
             next_x            <= '0;
             next_y            <= '0;
             next_first        <= 1'b1;
         end else begin
-            if (ctu_received) begin
-                half_state[receive_half] <= HALF_FULL;
-                receive_half             <= !receive_half;
-            end
+            half_state       <= half_next;
+            receive_half     <= receive_next;
+            start_half       <= start_next;
+            start_full       <= half_next[start_next] == HALF_FULL;
+            receive_at_start <= receive_next == start_next;
             if (pass_done) begin
-                half_state[pass_half] <= HALF_FREE;
-                pass_half             <= !pass_half;
+                pass_half <= !pass_half;
             end
             if (ctu_start) begin
-                half_state[start_half] <= HALF_BUSY;
-                start_half             <= !start_half;
-                next_x                 <= row_end ? 7'd0 : next_x + 7'd1;
-                next_y                 <= picture_end ? 7'd0 : row_end ? next_y + 7'd1 : next_y;
-                next_first             <= picture_end;
+                next_x     <= row_end ? 7'd0 : next_x + 7'd1;
+                next_y     <= picture_end ? 7'd0 : row_end ? next_y + 7'd1 : next_y;
+                next_first <= picture_end;
             end
         end
     end
@@ -489,6 +513,7 @@ module unit_scheduler (
     logic [2:0] beat_kind_next;
     logic [7:0] beat_count;
     logic [7:0] beat_count_next;
+    logic [7:0] candidate_count_next;  // beat_count_next while candidates are beaten
     logic [2:0] beat_kind;
     logic [1:0] beat_candidate;
     logic [5:0] beat_block_tile;       // candidate tile in 8x8 block order
@@ -519,6 +544,10 @@ module unit_scheduler (
 
     assign beat_count_next = beat_restart ? 8'd0 : beat_count + 8'd1;
 
+    // Candidate beats restart only at step 4, since every other restart step of a unit comes
+    // after its candidates. This keeps the size's step table out of the candidate mode select.
+    assign candidate_count_next = step == 9'd4 ? 8'd0 : beat_count + 8'd1;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             beat_valid <= 1'b0;
@@ -537,20 +566,20 @@ module unit_scheduler (
                     beat_component <= COMPONENT_LUMA;
                     case (current_size)
                         SIZE_8: begin
-                            beat_candidate  <= beat_count_next[3:2];
-                            beat_block_tile <= {4'd0, beat_count_next[1:0]};
+                            beat_candidate  <= candidate_count_next[3:2];
+                            beat_block_tile <= {4'd0, candidate_count_next[1:0]};
                         end
                         SIZE_16: begin
-                            beat_candidate  <= beat_count_next[5:4];
-                            beat_block_tile <= {2'd0, beat_count_next[3:0]};
+                            beat_candidate  <= candidate_count_next[5:4];
+                            beat_block_tile <= {2'd0, candidate_count_next[3:0]};
                         end
                         default: begin
-                            beat_candidate  <= beat_count_next[7:6];
-                            beat_block_tile <= beat_count_next[5:0];
+                            beat_candidate  <= candidate_count_next[7:6];
+                            beat_block_tile <= candidate_count_next[5:0];
                         end
                     endcase
-                    beat_mode <= current_candidates[6*beat_count_next[current_size*2 +: 2] +: 6];
-                    beat_tile <= block_order_tile(current_size, 6'(beat_count_next));
+                    beat_mode <= current_candidates[6*candidate_count_next[current_size*2 +: 2] +: 6];
+                    beat_tile <= block_order_tile(current_size, 6'(candidate_count_next));
                     beat_last <= 1'b0;
                 end
                 BEAT_CHROMA: begin
@@ -703,22 +732,16 @@ module unit_scheduler (
     end
 
     // COST
-    // The cost unit's controls are decoded a cycle early, since they steer its first stage.
-    logic       cost_valid;
-    logic [1:0] cost_kind;
+    // The cost unit takes the kind of its next tile, since that steers its first stage.
+    logic       cost_next_valid;
+    logic [1:0] cost_next_kind;
     logic       block_first;
     logic       block_last;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            cost_valid <= 1'b0;
-        end else begin
-            cost_valid <= middle_kind == READ_CANDIDATE || middle_kind == READ_SOURCE;
-        end
-    end
+    assign cost_next_valid = middle_kind == READ_CANDIDATE || middle_kind == READ_SOURCE;
+    assign cost_next_kind  = middle_kind == READ_SOURCE ? KIND_SOURCE : small_unit ? KIND_SMALL : KIND_LARGE;
 
     always_ff @(posedge clk) begin
-        cost_kind <= middle_kind == READ_SOURCE ? KIND_SOURCE : small_unit ? KIND_SMALL : KIND_LARGE;
         case (current_size)
             SIZE_8:  begin block_first <= 1'b1; block_last <= 1'b1; end
             SIZE_16: begin
@@ -732,15 +755,16 @@ module unit_scheduler (
         endcase
     end
 
-    logic late_three;
+    logic [15:0] winner_select;
+    logic        late_three;
 
     hadamard_cost u_hadamard_cost (
         .clk              (clk),
         .reset            (reset),
         .test_enable      (test_enable),
         .mode_cost        (mode_cost),
-        .tile_valid       (cost_valid),
-        .tile_kind        (cost_kind),
+        .tile_next_valid  (cost_next_valid),
+        .tile_next_kind   (cost_next_kind),
         .tile_candidate   (data_candidate),
         .tile_position    (data_tile_position),
         .tile_block_first (block_first),
@@ -748,13 +772,18 @@ module unit_scheduler (
         .pred_data        (pred_data),
         .source_data      (source_read_data),
         .winner           (winner),
+        .winner_select    (winner_select),
         .late_three       (late_three)
     );
 
     // SENDS
-    // 8x8 luma leaves from the held candidates in steps 26 to 29.
+    // 8x8 luma leaves from the held candidates in steps 26 to 29. The source of the send is
+    // also decoded a cycle early for the link's wide select, one copy per four lanes.
     logic       send_valid;
     logic [1:0] send_source;
+    logic [3:0] send_from_winner;
+    logic [3:0] send_from_hold;
+    logic [3:0] send_from_pred;
     logic       send_last;
     logic [1:0] send_component;
     logic [1:0] send_size;
@@ -782,6 +811,12 @@ module unit_scheduler (
         end
     end
 
+    always_ff @(posedge clk) begin
+        send_from_winner <= {4{middle_kind == READ_WINNER}};
+        send_from_hold   <= {4{middle_kind == READ_CHROMA}};
+        send_from_pred   <= {4{middle_kind == READ_SEND}};
+    end
+
     logic ctu_written;
     logic ctu_written_half;
 
@@ -791,6 +826,9 @@ module unit_scheduler (
         .test_enable        (test_enable),
         .send_valid         (send_valid),
         .send_source        (send_source),
+        .send_from_winner   (send_from_winner),
+        .send_from_hold     (send_from_hold),
+        .send_from_pred     (send_from_pred),
         .send_last          (send_last),
         .send_component     (send_component),
         .send_size          (send_size),
@@ -804,6 +842,7 @@ module unit_scheduler (
         .candidate_fill     (data_kind == READ_CANDIDATE && small_unit),
         .candidate_index    (data_candidate),
         .winner             (winner),
+        .winner_select      (winner_select),
         .late_three         (late_three),
         .chroma_fill        (data_kind == READ_FILL),
         .chroma_size        (current_size),
