@@ -24,6 +24,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
+# The layout adds 5% derates and some 40 ps of skew between register groups. Without them in
+# its estimate, synthesis sized adders up to a target that the layout then missed by 50 to 110 ps.
+set_layout_estimate -figures {derate 0.05 skew 1.0}
 synthesize -effort medium -stages $reports/stages
 
 # THRESHOLD MIX
