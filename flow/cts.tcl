@@ -158,7 +158,11 @@ foreach {buffer pin_name feeds} $sram_buffers {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+# scan_en is held constant in func, so repair would pass over its tree, whose slew counts in
+# every mode. It is let free while the design rules are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 
 # CROWDED PLACES

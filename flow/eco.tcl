@@ -9,7 +9,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 # again. Only the ends that miss are repaired: the hold margin was kept at the tree stage, and
 # padding every end to it anew put 4,000 buffers into the routed rows.
 global_route -start_incremental
+# scan_en is held constant in func, so repair would pass over its tree, whose slew counts in
+# every mode. It is let free while the design rules are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -few_cells -skip_cell_moves
 detailed_placement
 global_route -end_incremental

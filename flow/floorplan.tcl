@@ -58,6 +58,12 @@ while {(1 - $tap_area_share / $utilization) * ([core_area $width] - $macro_area)
     set width [expr {$width + $width_step}]
 }
 set width [expr {round($width / $width_step) * $width_step}]
+
+# From RTL freeze on the outline is fixed, and the width that the netlist gives is only reported.
+if {$frozen_width ne ""} {
+    puts "OUTLINE the netlist gives W = [format %.2f $width] um; the outline is frozen at W = $frozen_width um"
+    set width $frozen_width
+}
 set height [expr {$width / 2.0}]
 set notch_x [expr {(1 - $notch_width_share) * $width}]
 set notch_y [expr {(1 - $notch_height_share) * $height}]

@@ -9,6 +9,7 @@ source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -135,6 +136,31 @@ foreach {chain clock members} $chains {
     puts "SCAN chain $chain on $clock: [llength $members] flops, $first to $last"
 }
 close $report
+
+# SCAN PORT BUFFERS
+# The scan ports join their chains only here, after the other ports got their buffers, so each
+# gets one now. A scan output shares its flop's output net with the logic, so its buffer drives
+# the port alone.
+set port_buffer [$db findMaster $port_buffer_cell]
+foreach {chain clock members} $chains {
+    set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
+    set outside [$in_port getNet]
+    set inside [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    foreach iterm [$outside getITerms] { $iterm disconnect; $iterm connect $inside }
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm Y] connect $inside
+
+    set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
+    set inside [$out_port getNet]
+    set outside [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $out_port disconnect
+    $out_port connect $outside
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $outside
+}
+global_connect
 
 # FINAL PLACEMENT
 # The chain wires join the placement, then the high-fanout nets (the scan enable among them)

@@ -36,6 +36,7 @@ set utilization 0.62                    ;# of the core left by macros and halos
 set halo 1.5
 set core_margin 1.08                    ;# die edge to core, room for pins clear of the grid
 set width_step 1.08                     ;# W keeps W/4 on the row grid and 0.6 W on the site grid
+set frozen_width {}                     ;# um, set at RTL freeze
 set notch_width_share 0.4
 set notch_height_share 0.5
 
@@ -110,6 +111,7 @@ set scan_target_length 1200
 # A chain never ends on a synchroniser's first stage, whose output must feed its second stage alone.
 set scan_sync_first_stage {*sync*.stage_0*}
 set scan_band_height 5.4                ;# flops are chained along a snake of bands this tall
+set port_buffer_cell BUFx2_ASAP7_75t_R    ;# scan ports get theirs at stitching
 
 # PLACEMENT
 set signal_layers M2-M7                 ;# M1 holds the cells' pins
