@@ -13,8 +13,8 @@ export PLATFORM_DIR
 NETLIST := $(BUILD)/synth.v
 PLACED_DEF := $(BUILD)/scan_stitch/scan_stitch.def
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture early floorplan_check floorplan_check_bad clean
-.PHONY: cts global_route detailed_route route eco final gds views routed_picture congestion_picture clock_check clock_check_bad
+.PHONY: all signoff synth floorplan pdn scan_swap global_place scan_stitch place picture early floorplan_check floorplan_check_bad clean
+.PHONY: cts global_route detailed_route route eco final power_sources gds views routed_picture congestion_picture clock_check clock_check_bad
 all: views routed_picture clock_check
 
 # STAGES
@@ -98,6 +98,10 @@ final: eco
 	$(call stage,final,$(BUILD)/eco/eco.odb $(FUNC_SDC) $(SETTINGS) $(CORNER_TCL) flow/final.tcl tools/tools.mk,\
 	    FINAL_DEF=$(FINAL_DEF) TOP=$(TOP) $(call routed_cmd,final,$(BUILD)/eco/eco.odb))
 
+# The IR-drop feed points follow the outline and the M9 straps; the output is committed.
+power_sources: final
+	python3 flow/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+
 # The SRAM models have no layout, so they stay black boxes in the GDS.
 gds: final
 	$(call stage,gds,$(FINAL_DEF) $(SETTINGS) flow/merge_gds.py,\
@@ -179,6 +183,15 @@ clock_check_bad: cts
 early: place
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is not there yet"; exit 1; }
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# WHOLE SIGN-OFF
+# Every stage to GDS and the views, the sign-off command on the result, then the own checks.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 4
+signoff: views routed_picture clock_check
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(RECORD); command=$$?; \
+	    $(MAKE) checks checks_bad floorplan_check bus_report; own=$$?; \
+	    test $$command -eq 0 -a $$own -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -1,4 +1,4 @@
-include = "signoff/intra_sao.limits.toml"
+include = ["signoff/intra_sao.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
