@@ -21,6 +21,28 @@ global_route -end_incremental
 # ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# MARKERS
+# Repair cells can crowd a spot, such as the inside corner with its port wires, where the
+# incremental route leaves shorts. The nets that the markers name lose their wires and are
+# routed again around their neighbours, for at most two rounds.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+    set names {}
+    set report [open $stage_dir/drc.rpt]
+    foreach line [split [read $report] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
+    }
+    close $report
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO round $round: $violations markers, [dict size $names] nets routed again"
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+}
 set antennas [check_antennas -report_file $stage_dir/antennas.rpt]
 write_db $stage_dir/eco.odb
 write_def $stage_dir/eco.def
