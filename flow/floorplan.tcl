@@ -195,6 +195,14 @@ if {[info exists pocket]} {
     puts "ROWS $dropped rows dropped in the north-west corner [format {%.3f %.3f %.3f %.3f} {*}$pocket]"
 }
 
+# INSIDE CORNER
+# The transform link's port wires turn round the inside corner. Repair cells that crowded in
+# there left router shorts that no reroute cleared, so a square about the corner keeps no cells.
+set corner_x [expr {round(($notch_x - $core_margin) * $dbu)}]
+set corner_y [expr {round(($notch_y - $core_margin) * $dbu)}]
+set reach [expr {round($corner_keep_out * $dbu)}]
+odb::dbBlockage_create $block [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]
+
 # PINS
 # Edges as segments of the die, each running from one end to the other.
 set edges [dict create \

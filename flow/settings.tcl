@@ -36,7 +36,7 @@ set utilization 0.62                    ;# of the core left by macros and halos
 set halo 1.5
 set core_margin 1.08                    ;# die edge to core, room for pins clear of the grid
 set width_step 1.08                     ;# W keeps W/4 on the row grid and 0.6 W on the site grid
-set frozen_width {}                     ;# um, set at RTL freeze
+set frozen_width 413.64                 ;# um, from the netlist of the RTL freeze at 62%
 set notch_width_share 0.4
 set notch_height_share 0.5
 
@@ -72,7 +72,7 @@ set row_min_width 14                    ;# narrower row pieces beside macros get
 set pin_groups {
     modes       {north 0.03 0.22 M5 {mode_valid mode_ready mode_data*}}
     source      {north 0.26 0.95 M5 {src_valid src_ready src_last src_data*}}
-    residual    {notch_south 0.03 0.48 M5 {xfm_res_valid xfm_res_tag* xfm_res_data*}}
+    residual    {notch_south 0.08 0.48 M5 {xfm_res_valid xfm_res_tag* xfm_res_data*}}
     returned    {notch_south 0.52 0.97 M5 {xfm_rec_valid xfm_rec_tag* xfm_rec_data*}}
     deblocking  {east 0.05 0.68 M6 {dbk_valid dbk_ready dbk_last dbk_data*}}
     entropy     {east 0.72 0.95 M6 {ent_valid ent_ready ent_data*}}
@@ -83,6 +83,7 @@ set pin_groups {
 set pin_length 0.3
 set pin_strap_clearance 0.1             ;# from a same-layer strap's edge to a pin track
 set pin_notch_clearance 0.1             ;# end-of-line room between a pin and the notch
+set corner_keep_out 8.0                 ;# um from the inside corner kept free of cells
 set clock_pin_layer M5                  ;# clk enters between the two south bands
 
 # POWER
