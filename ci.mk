@@ -14,9 +14,10 @@ model_test:
 	python3 tests/cases/generate.py --check
 	python3 checks/design_files.py --check
 
-# The bench on the RTL and its mutants, design.json and the lock, by the sign-off command.
+# The bench on the RTL with its coverage (from RTL freeze on) and mutants, design.json and the
+# lock, by the sign-off command.
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j 6
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 # The flow at full size as far as it goes.
 flow: final
