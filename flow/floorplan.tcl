@@ -197,11 +197,14 @@ if {[info exists pocket]} {
 
 # INSIDE CORNER
 # The transform link's port wires turn round the inside corner. Repair cells that crowded in
-# there left router shorts that no reroute cleared, so a square about the corner keeps no cells.
+# there left router shorts that no reroute cleared, so global placement keeps a square about the
+# corner free. The blockage is soft, since the row's taps stand in it.
 set corner_x [expr {round(($notch_x - $core_margin) * $dbu)}]
 set corner_y [expr {round(($notch_y - $core_margin) * $dbu)}]
 set reach [expr {round($corner_keep_out * $dbu)}]
-odb::dbBlockage_create $block [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]
+set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] \
+                         [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]]
+$corner_blockage setSoft
 
 # PINS
 # Edges as segments of the die, each running from one end to the other.
