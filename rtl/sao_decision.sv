@@ -68,7 +68,10 @@ module sao_decision (
     localparam int G_FINAL       = 47;
     localparam int GROUPS        = 48;
 
-    typedef logic signed [35:0] cost_t;
+    // Costs are two's complement but declared unsigned, and every signed comparison goes through
+    // less_than. The slang front end of Yosys takes a part-select of a signed typedef as signed,
+    // which would change the slice sums and the low-half compares.
+    typedef logic [35:0] cost_t;
 
     // Offset of a merge source for one statistics entry, as {hit, offset}.
     function automatic logic [6:0] merge_offset(input logic [30:0] params, input logic is_band,
@@ -675,7 +678,7 @@ module sao_decision (
 
     assign group_enable[G_WINDOW_IN] = window_in_valid;
     assign group_enable[G_WINDOW]    = pair_valid;
-    assign group_enable[G_BAND_BEST] = window_valid && (window_position == 5'd0 || window_cost < band_best_cost);
+    assign group_enable[G_BAND_BEST] = window_valid && (window_position == 5'd0 || less_than(window_cost, band_best_cost));
     assign group_enable[G_CB_BAND]   = band_done && band_component == 2'd1;
 
     always_ff @(posedge clk) begin
