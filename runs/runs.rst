@@ -20,6 +20,10 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 8     ECO after detailed routing   3ffeccb              -76.3     -91.3       +0.7      0         0      178,075     26,981
 9     coverage                     3ffeccb              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 10    whole sign-off, stopped      3ffeccb              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+11    sign-off timing on run 8     3ffeccb              -73.0     -69.1       +0.7      n/a       n/a    n/a         n/a
+12    global route                 9ce933c              -90.3     -24.6       -6.7      0         n/a    173,069     26,966
+13    ECO after detailed routing   9ce933c              -78.2     -11.6       +0.2      0         16     184,619     28,124
+14    ECO after detailed routing   9ce933c              -5.2      -0.008      +5.3      0         0      175,273     27,217
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [1] Synthesis figures are by ideal clocks and fan-out wires before any
@@ -30,4 +34,6 @@ The records beside this table are "Trial netlist" (runs 1 to 3), "First
 layout" (runs 4, 6 and 8) and "Mutants" (runs 5 and 7). Run 9, the sign-off
 command's coverage check on the twelve bench runs, passed with 99.5% of lines
 (2,413 of 2,426) and 98.0% of branches (901 of 919). Run 10 is recorded in
-"Whole sign-off, first attempt".
+"Whole sign-off, first attempt", run 11 (the sign-off command's figures, TNS
+over failing endpoints) in "Sign-off timing on run 8", and runs 12 to 14 in
+"Timing in the RTL".
