@@ -63,3 +63,8 @@ reason = "status words and sticky-bit clears held stable while the request is up
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave serves SEQ like NONSEQ, so HTRANS[0] is not needed, and no register has a field in HWDATA[31:24]"
+
+# RETIMED
+[[retimed]]
+registers = ["u_reference_builder.u_angular_predictor.u_predictor_dc.*"]
+reason = "the eight far_enable copies always hold one value, and synthesis spreads their loads among them unevenly (15, 3, 8 and 2 loads where the RTL gives each the same), which the proof cannot follow; the flow's equivalence checker proves the routed netlist equal to the RTL"
