@@ -34,7 +34,7 @@ twelve runs pass with ctu_cycles 2646.
 * Predictor: DC sums as carry-save rows over two cycles, one-hot output
   selects registered a cycle early, planar sums in carry-save form, select
   registers duplicated per row.
-* Cost unit: |X+Y| + |X-Y| = 2 max(|X|, |Y|) removes the last butterfly
+* Cost unit: ``|X+Y| + |X-Y| = 2 max(|X|, |Y|)`` removes the last butterfly
   stage, the magnitude tree takes mode cost and best cost as two more rows,
   one-hot send and select registers, one clock gate for all cost stages.
 * Offset pass: accumulators in 4-bit slices with registered carries, tile

@@ -24,7 +24,12 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 12    global route                 9ce933c              -90.3     -24.6       -6.7      0         n/a    173,069     26,966
 13    ECO after detailed routing   9ce933c              -78.2     -11.6       +0.2      0         16     184,619     28,124
 14    ECO after detailed routing   9ce933c              -5.2      -0.008      +5.3      0         0      175,273     27,217
+15    whole sign-off on run 14     b60950d              -2.4      -0.003      +4.9      n/a       3 [2]  n/a         n/a
+16    CI on a clean clone, ECO     4b153d8              -2.1      -0.012      +3.7      0         0      176,772     27,381
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
+
+[2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
+markers. Run 15 had not ended when this table was written.
 
 [1] Synthesis figures are by ideal clocks and fan-out wires before any
 repair; the synthesis tool's own layout estimate for run 1 was a miss of
@@ -35,5 +40,7 @@ layout" (runs 4, 6 and 8) and "Mutants" (runs 5 and 7). Run 9, the sign-off
 command's coverage check on the twelve bench runs, passed with 99.5% of lines
 (2,413 of 2,426) and 98.0% of branches (901 of 919). Run 10 is recorded in
 "Whole sign-off, first attempt", run 11 (the sign-off command's figures, TNS
-over failing endpoints) in "Sign-off timing on run 8", and runs 12 to 14 in
-"Timing in the RTL".
+over failing endpoints) in "Sign-off timing on run 8", runs 12 to 14 in
+"Timing in the RTL", and run 15 in "Whole sign-off on the freeze layout".
+Run 16 is the CI run of a clean clone with an empty HOME (8 steps passed, two
+of them on listed open items, in 46 minutes beside run 15).
