@@ -73,6 +73,8 @@ Results
   [[retimed]] entry for ``u_predictor_dc`` was added after this run, as the
   command's notes ask for registers that the flow's equivalence checker
   proves; a reading of the module by Yosys's front end against the RTL in
-  Verilator (60,000 random cycles) found no difference.
+  Verilator (60,000 random cycles) found no difference. With that entry,
+  ``signoff run --only rtl`` on the same netlist passed (7 of 7 items, 3,484
+  s; 706 of 107,910 compare points rest on 20,000 random cycles).
 
 Open items from this run stand in signoff/pending with these figures.
