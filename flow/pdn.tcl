@@ -31,9 +31,16 @@ foreach {layer width pitch offset} [lrange $power_straps 4 end] {
 }
 
 # SRAM GRID
-# The SRAMs' supply pins run on M4; the core's M5 straps cross them and take them down.
+# The SRAMs' supply pins run on M4. The core's M5 straps, 5.4 um apart, cross the register file
+# only once a rail, and its whole current then went through one strap, so the macros get
+# their own M5 straps at a closer pitch, tied to the M4 pins below and the M6 straps above.
+set sram_strap_width 0.12
+set sram_strap_pitch 2.16
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 0.54 \
+    -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -6,8 +6,11 @@ import sys
 # Each rail has a bump every 50 um in x and y, the VSS sites offset by half a pitch in both, so
 # the two rails are staggered. A bump is a 16 um pad over the M9 straps. It feeds every strap of
 # its net under the pad, at points 2 um apart along the strap.
+# The lattice is placed so that each rail has a row of bumps over the north and the south SRAM
+# bands and no edge lies more than 50 um from a bump of either rail. With VSS at a full pitch
+# from the corner, its first row and column came 50 um in and the north band had no VSS bump.
 BUMP_PITCH = 50.0
-BUMP_OFFSET = {"VDD": 25.0, "VSS": 50.0}
+BUMP_OFFSET = {"VDD": (15.0, 17.0), "VSS": (40.0, 42.0)}
 PAD_SIZE = 16.0
 POINT_STEP = 2.0
 LAYER = "M9"
@@ -57,9 +60,10 @@ def sources(die, straps, net):
     height = max(y for _, y in die)
     points = []
     bumps = 0
-    y = BUMP_OFFSET[net]
+    offset_x, offset_y = BUMP_OFFSET[net]
+    y = offset_y
     while y < height:
-        x = BUMP_OFFSET[net]
+        x = offset_x
         while x < width:
             if pad_inside(die, x, y):
                 found = False
