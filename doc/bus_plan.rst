@@ -247,6 +247,60 @@ We read the following from these figures.
   After routing the two start at the scheduler's half state and at the offset
   pass's component register.
 
+Run 17
+------
+
+Run 17 is the layout of the frozen RTL with the SRAM grid of its commit. The
+statistics bus now starts at the offset pass's head register
+(``head_count`` and ``head_sum``), which the RTL freeze put between the
+accumulators and the offset decision, so its plan line names that register.
+Placed figures are from the scan-stitched DEF with the placement estimate at
+ideal clocks, before any timing repair; routed figures from the final DEF
+and the flow's own SPEF with the trees propagated, after the ECO.
+
+====================  ====  ============  ============  ============  ==============  =======  ============
+bus                   bits  placed total  placed slack  routed total  routed longest  M5-M7 %  routed slack
+====================  ====  ============  ============  ============  ==============  =======  ============
+source_port           162   12,437        39.6          12,782        173.2           70       -1.4
+source_write          160   38,468        51.9          39,313        1210.7          81       64.7
+source_request        80    21,940        -400.1        20,376        2560.8          77       6.9
+source_read           320   60,443        40.0          61,773        1663.2          54       34.2
+source_to_cost        160   18,645        -134.6        18,501        1534.0          34       -0.1
+source_to_statistics  160   9,878         293.4         10,011        121.0           57       241.2
+prediction            160   38,083        -115.0        38,440        1619.3          47       -0.5
+link_residual         185   14,172        114.8         15,527        207.0           18       59.1
+link_return           185   16,669        113.6         17,739        285.4           37       24.4
+reconstruction        176   5,539         78.6          5,613         190.7           10       46.3
+recon_write           160   47,378        -5.9          47,703        1374.9          79       65.3
+reference_update      70    17,589        78.2          21,423        617.4           37       86.5
+recon_request         80    14,035        -13.4         15,620        1668.1          74       33.2
+recon_read            160   44,491        10.3          45,340        1507.4          68       6.4
+recon_to_statistics   160   17,566        207.5         18,443        272.9           16       119.6
+recon_to_output       160   11,719        166.4         11,555        175.8           19       159.9
+deblocking_port       162   8,095         169.0         8,107         80.3            66       189.4
+row_request           120   11,296        -71.7         12,061        2960.6          57       0.1
+row_capture           768   48,891        308.0         49,375        155.5           75       259.6
+row_prefetch          768   40,689        137.8         45,518        402.3           27       39.0
+row_offset_read       768   33,300        84.8          35,030        260.0           26       61.9
+row_offset_write      64    24,779        67.2          26,729        622.7           57       69.9
+statistics            36    433           457.9         430           28.9            1        425.8
+param_write           93    9,058         204.7         9,641         299.0           50       121.6
+param_read            93    7,901         214.6         8,242         253.5           31       124.2
+entropy_words         64    6,390         126.6         6,311         530.0           28       118.3
+entropy_port          65    955           164.9         960           74.6            24       199.0
+offset_record         64    872           364.6         885           66.3            3        325.3
+mode_port             65    3,650         57.1          4,052         93.8            74       17.4
+mode_read             20    1,404         304.7         1,798         106.8           20       311.8
+====================  ====  ============  ============  ============  ==============  =======  ============
+
+After the ECO no bus misses by more than 1.4 ps in the flow's own timing:
+source_port (-1.4 ps), prediction (-0.5) and source_to_cost (-0.1) are the
+only ones below zero. The placed slack shows where repair had to work, on the
+two request buses into the SRAM addresses (-400.1 and -71.7 ps) and on the
+source and prediction legs into the cost unit. The long buses still do not
+keep to M5 to M7: link_residual has 18%, recon_to_statistics 16% and the
+reconstruction 10% there.
+
 How the figures are taken
 -------------------------
 
