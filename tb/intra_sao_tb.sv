@@ -199,6 +199,7 @@ module intra_sao_tb;
     int unit_residual [0:MAX_UNITS-1];   // first residual beat of each luma unit
     int ctu_units [0:MAX_CTUS-1];
     int ctu_words_end [0:MAX_CTUS-1];    // entropy words up to and including this CTU
+    int ctu_beats_end [0:MAX_CTUS-1];    // dbk beats up to and including this CTU
     logic ctu_short [0:MAX_CTUS-1];
 
     function automatic int tiles_of(input int size);
@@ -265,6 +266,7 @@ module intra_sao_tb;
             dbk_count++;
             if (dbk_mem[i][160]) begin
                 ctu_short[k] = dbk_count == 192;
+                ctu_beats_end[k] = i + 1;
                 if (dbk_count != 192 && dbk_count != 384)
                     fail($sformatf("vectors: CTU %0d has %0d dbk beats", k, dbk_count));
                 dbk_count = 0;
@@ -494,9 +496,27 @@ module intra_sao_tb;
 
     logic dbk_pause = 1'b0;              // holds dbk_ready low outside the stalls run
 
+    // In the rows run the last dbk beats of CTU 1 wait until all its entropy words are taken, so that the
+    // entropy stream ends its pass first.
+    int   tail_hold_ctu = -1;
+    int   tail_hold_cycles = 0;
+    logic tail_hold_done = 1'b0;
+    logic tail_hold;
+
+    assign tail_hold = tail_hold_ctu >= 0 && tail_hold_ctu < n_ctus && dbk_ctu == tail_hold_ctu
+                       && dbk_index + 2 >= ctu_beats_end[tail_hold_ctu] && entropy_ctu <= tail_hold_ctu
+                       && tail_hold_cycles < 3000;
+
+    always @(posedge clk) begin
+        if (tail_hold) tail_hold_cycles++;
+        if (tail_hold_ctu >= 0 && dbk_ctu == tail_hold_ctu && dbk_index < ctu_beats_end[tail_hold_ctu]
+            && dbk_index + 2 >= ctu_beats_end[tail_hold_ctu] && entropy_ctu > tail_hold_ctu)
+            tail_hold_done = 1'b1;
+    end
+
     always @(posedge clk) begin
         if (!stalls) begin
-            dbk_ready <= !dbk_pause;
+            dbk_ready <= !dbk_pause && !tail_hold;
         end else begin
             if (dbk_valid === 1'b1 && dbk_ready && dbk_last) sink_dbk_ctu++;
             if (ent_valid === 1'b1 && ent_ready) sink_entropy_words++;
@@ -556,6 +576,37 @@ module intra_sao_tb;
     int m_cycle [0:MAX_CTUS-1];          // 16th mode word of CTU k accepted
     realtime first_accept_time = 0;
     logic first_accept_seen = 1'b0;
+
+    // After the 16th mode word of a CTU mode_ready may only fall when four CTUs hold a slot. CTUs whose first
+    // unit has started have released theirs, so fewer than four begun and not started must leave it high.
+    logic mode_slot_check = 1'b0;
+    int   mode_check_ctu = 0;
+    int   mode_words = 0;                // mode words taken since the last core reset
+    int   mode_ready_checks = 0;
+
+    function automatic int ctus_started();
+        int started;
+        started = 0;
+        for (int k = 0; k < MAX_CTUS; k++) started += ctu_started[k] ? 1 : 0;
+        return started;
+    endfunction
+
+    always @(posedge clk) begin
+        if (mode_slot_check) begin
+            mode_ready_checks++;
+            if (mode_ready !== 1'b1)
+                fail($sformatf("mode_ready low after the 16th word of CTU %0d with %0d CTUs started",
+                               mode_check_ctu, ctus_started()));
+        end
+        mode_slot_check <= 1'b0;
+        if (!rst_n && low_edges >= 3) begin
+            mode_words = 0;
+        end else if (monitor_on && mode_valid && mode_ready === 1'b1) begin
+            mode_words++;
+            mode_check_ctu = mode_words / 16 - 1;
+            mode_slot_check <= mode_words % 16 == 0 && mode_words / 16 - ctus_started() < 4;
+        end
+    end
 
     // In the first cycle out of reset no configuration can have landed yet, so both readies stay low then too.
     always @(posedge clk) begin
@@ -1108,6 +1159,7 @@ module intra_sao_tb;
             end
         endcase
         stalls = test_name == "stalls";
+        if (test_name == "rows") tail_hold_ctu = 1;
         dbk_random = seed_of(3);
         ent_random = seed_of(4);
         verbose = $test$plusargs("verbose");
@@ -1146,6 +1198,10 @@ module intra_sao_tb;
         if (unit != n_units || unit_active) fail($sformatf("schedule ended at luma unit %0d of %0d", unit, n_units));
         if (units_taken != 3 * n_units)
             fail($sformatf("neighbor took %0d units, expected %0d", units_taken, 3 * n_units));
+        if (tail_hold_ctu >= 0 && !tail_hold_done)
+            fail($sformatf("the entropy words of CTU %0d did not end while its last dbk beats were held",
+                           tail_hold_ctu));
+        if (mode_ready_checks == 0) fail("no 16th mode word was taken with a slot left");
         u_ahb.acquire();
         u_ahb.check(STATUS, 32'hffffffff, status_expected);
         u_ahb.check(CTU_COUNT, 32'hffffffff, n_ctus);

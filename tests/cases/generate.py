@@ -87,6 +87,29 @@ def natural_planes(rng, width, height32):
     return planes
 
 
+def grid_ctus(rng):
+    """Two CTUs of a picture whose unit borders all hold 512, so that every
+    candidate of every unit predicts 512 and the candidates tie on SATD.
+
+    The first CTU has noise between the grid lines. In the second, a three
+    sample wide grid holds a 135 degree texture whose peaks alone come back
+    3 above the source, which makes edge class 2 win with a category 4 offset
+    of -3 over about 130 samples.
+    """
+    ctus = []
+    v, u = np.mgrid[0:64, 0:64]
+    luma = np.where((u % 8 == 7) | (v % 8 == 7), 512, 512 + rng.integers(-60, 61, size=(64, 64)))
+    chroma = [np.where((u[:32, :32] % 4 == 3) | (v[:32, :32] % 4 == 3), 512,
+                       512 + rng.integers(-30, 31, size=(32, 32))) for _ in range(2)]
+    ctus.append((luma, chroma[0], chroma[1]))
+
+    texture = np.array([505, 508, 504, 508])[(u + v) % 4]
+    grid = (u % 8 >= 6) | (u % 8 == 0) | (v % 8 >= 6) | (v % 8 == 0)
+    flat = np.full((32, 32), 512)
+    ctus.append((np.where(grid, 512, texture), flat, flat))
+    return ctus
+
+
 def picture_ctus(rng, width, height32):
     luma, cb, cr = natural_planes(rng, width, height32)
     ctus = []
@@ -332,8 +355,16 @@ def case_config(rng):
         CtuConfig(0, 0x10, 1, 1, 1, 4),
         CtuConfig(0, 0x10, 0, 0, 1, 4),           # both enables off below a CTU with offsets
     ]
-    return stream(rng, pictures,
-                  lambda index, short, luma: random_ctu_modes(rng, luma, (8, 16, 32), short=short), configs)
+    inputs, places = stream(rng, pictures,
+                            lambda index, short, luma: random_ctu_modes(rng, luma, (8, 16, 32), short=short),
+                            configs)
+
+    # A 2 x 2 picture of tied candidates under an odd MODE_COST
+    for x, (luma, cb, cr) in enumerate(grid_ctus(rng)):
+        modes = random_ctu_modes(rng, luma, (8, 16, 32))
+        inputs.append(CtuInput(CtuConfig(0x100, 1, 1, 1, 2, 2), modes, luma, cb, cr))
+        places.append((x, 0, False))
+    return inputs, places
 
 
 def case_edges(rng):
