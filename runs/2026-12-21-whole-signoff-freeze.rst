@@ -78,3 +78,8 @@ Results
   s; 706 of 107,910 compare points rest on 20,000 random cycles).
 
 Open items from this run stand in signoff/pending with these figures.
+
+The run never ended: the machine's session stopped it after about three
+hours, before the routing, clocks, sdc, constrained and exceptions checks
+reported. Run 19, in the record "Whole sign-off, recorded", is the first that
+ended.
