@@ -34,9 +34,11 @@ foreach {layer width pitch offset} [lrange $power_straps 4 end] {
 # The SRAMs' supply pins run on M4. The core's M5 straps, 5.4 um apart, cross the register file
 # only once a rail, and its whole current then went through one strap, so the macros get
 # their own M5 straps at a closer pitch, tied to the M4 pins below and the M6 straps above.
+# Their grid covers the macro alone. With the halo in it the core's M5 straps stopped short of
+# the rails beside the macros, and those rails had no via up.
 set sram_strap_width 0.12
 set sram_strap_pitch 2.16
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [list $halo $halo $halo $halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 0.54 \
     -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -90,12 +90,15 @@ set clock_pin_layer M5                  ;# clk enters between the two south band
 # {layer width pitch offset}: one VDD and one VSS strap in each pitch, centred offset and
 # offset + pitch / 2 from the core's lower left. M1 and M2 follow the rows; M8 and M9 carry the
 # chip's grid over the block.
+# M8 and M9 are thin for their width, and at a 10.8 um pitch the block's corners drew their
+# current over 30 um and more of them to the nearest bump. The chip's grid is drawn at half that
+# pitch; 1.6 um straps keep the 1 um spacing that wide M8 and M9 need.
 set power_straps {
     M5 0.12  5.4  1.35
     M6 0.288 5.4  1.35
     M7 0.288 10.8 2.7
-    M8 1.6   10.8 2.7
-    M9 1.6   10.8 2.7
+    M8 1.6   5.4  2.7
+    M9 1.6   5.4  2.7
 }
 set power_pin_layer M9
 # Default via arrays between these straps break the cut spacing rules, so their cuts are spread.
