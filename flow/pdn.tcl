@@ -38,11 +38,26 @@ foreach {layer width pitch offset} [lrange $power_straps 4 end] {
 # the rails beside the macros, and those rails had no via up.
 set sram_strap_width 0.12
 set sram_strap_pitch 2.16
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {0 0 0 0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline -not $sram_masters fakeregfile_64x64] \
+    -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 0.54 \
     -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# REGISTER FILE GRID
+# The register file draws 8.7 mW on 8.4 x 28 um, mostly its two clock pins, and one M7 strap of
+# each rail crossed it. Its drop from the pins to M8 was 20 mV of the 27 mV at its pin node, in
+# the vias up to M7 and along its one M7 strap, so it gets M6 and M7 straps as close as its M5.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0 0 0 0}
+foreach layer {M5 M6 M7} width [list $sram_strap_width 0.288 0.288] {
+    add_pdn_stripe -grid regfile -layer $layer -width $width -pitch $sram_strap_pitch -offset 0.54 \
+        -spacing [expr {$sram_strap_pitch / 2 - $width}]
+}
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch [dict get $power_cut_pitch M6]
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
