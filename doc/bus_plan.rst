@@ -247,59 +247,58 @@ We read the following from these figures.
   After routing the two start at the scheduler's half state and at the offset
   pass's component register.
 
-Run 17
+Run 22
 ------
 
-Run 17 is the layout of the frozen RTL with the SRAM grid of its commit. The
-statistics bus now starts at the offset pass's head register
-(``head_count`` and ``head_sum``), which the RTL freeze put between the
-accumulators and the offset decision, so its plan line names that register.
-Placed figures are from the scan-stitched DEF with the placement estimate at
-ideal clocks, before any timing repair; routed figures from the final DEF
-and the flow's own SPEF with the trees propagated, after the ECO.
+Run 22 is the layout of the frozen RTL with the grid of its commit. The
+statistics bus starts at the offset pass's head register (``head_count`` and
+``head_sum``), which the RTL freeze put between the accumulators and the
+offset decision, so its plan line names that register. Placed figures are
+from the scan-stitched DEF with the placement estimate at ideal clocks,
+before any timing repair; routed figures from the final DEF and the flow's
+own SPEF with the trees propagated, after the ECO.
 
 ====================  ====  ============  ============  ============  ==============  =======  ============
 bus                   bits  placed total  placed slack  routed total  routed longest  M5-M7 %  routed slack
 ====================  ====  ============  ============  ============  ==============  =======  ============
-source_port           162   12,437        39.6          12,782        173.2           70       -1.4
-source_write          160   38,468        51.9          39,313        1210.7          81       64.7
-source_request        80    21,940        -400.1        20,376        2560.8          77       6.9
-source_read           320   60,443        40.0          61,773        1663.2          54       34.2
-source_to_cost        160   18,645        -134.6        18,501        1534.0          34       -0.1
-source_to_statistics  160   9,878         293.4         10,011        121.0           57       241.2
-prediction            160   38,083        -115.0        38,440        1619.3          47       -0.5
-link_residual         185   14,172        114.8         15,527        207.0           18       59.1
-link_return           185   16,669        113.6         17,739        285.4           37       24.4
-reconstruction        176   5,539         78.6          5,613         190.7           10       46.3
-recon_write           160   47,378        -5.9          47,703        1374.9          79       65.3
-reference_update      70    17,589        78.2          21,423        617.4           37       86.5
-recon_request         80    14,035        -13.4         15,620        1668.1          74       33.2
-recon_read            160   44,491        10.3          45,340        1507.4          68       6.4
-recon_to_statistics   160   17,566        207.5         18,443        272.9           16       119.6
-recon_to_output       160   11,719        166.4         11,555        175.8           19       159.9
-deblocking_port       162   8,095         169.0         8,107         80.3            66       189.4
-row_request           120   11,296        -71.7         12,061        2960.6          57       0.1
-row_capture           768   48,891        308.0         49,375        155.5           75       259.6
-row_prefetch          768   40,689        137.8         45,518        402.3           27       39.0
-row_offset_read       768   33,300        84.8          35,030        260.0           26       61.9
-row_offset_write      64    24,779        67.2          26,729        622.7           57       69.9
-statistics            36    433           457.9         430           28.9            1        425.8
-param_write           93    9,058         204.7         9,641         299.0           50       121.6
-param_read            93    7,901         214.6         8,242         253.5           31       124.2
-entropy_words         64    6,390         126.6         6,311         530.0           28       118.3
-entropy_port          65    955           164.9         960           74.6            24       199.0
-offset_record         64    872           364.6         885           66.3            3        325.3
-mode_port             65    3,650         57.1          4,052         93.8            74       17.4
-mode_read             20    1,404         304.7         1,798         106.8           20       311.8
+source_port           162   11,989        47.8          12,259        174.3           72       19.3
+source_write          160   38,466        12.4          39,823        1293.8          84       61.2
+source_request        80    21,822        -313.5        19,875        2508.1          79       6.0
+source_read           320   60,071        38.4          61,465        1651.9          56       58.4
+source_to_cost        160   18,867        -146.2        18,954        1638.7          34       0.4
+source_to_statistics  160   10,031        291.0         10,154        115.3           60       220.1
+prediction            160   37,952        -129.2        38,425        1720.9          46       7.1
+link_residual         185   14,095        106.2         15,084        196.6           23       65.4
+link_return           185   16,315        112.4         17,099        281.7           41       65.1
+reconstruction        176   5,590         68.4          5,689         195.2           11       42.9
+recon_write           160   46,756        10.5          47,234        1354.8          81       61.7
+reference_update      70    18,410        48.6          22,365        660.4           38       65.6
+recon_request         80    13,768        -24.7         15,512        1708.7          68       12.5
+recon_read            160   44,394        27.2          45,295        1546.9          66       32.2
+recon_to_statistics   160   17,586        216.0         18,640        178.8           12       98.7
+recon_to_output       160   11,860        232.5         11,924        186.6           19       215.5
+deblocking_port       162   8,073         167.2         8,093         81.4            67       182.9
+row_request           120   11,191        -84.6         12,105        2984.2          57       4.9
+row_capture           768   48,482        304.6         49,022        155.6           73       257.8
+row_prefetch          768   40,576        64.9          45,529        430.1           29       55.2
+row_offset_read       768   33,364        75.5          35,172        255.6           31       48.8
+row_offset_write      64    24,562        117.4         26,758        576.6           58       60.8
+statistics            36    419           454.2         419           31.7            0        433.1
+param_write           93    9,048         207.9         9,776         294.2           52       165.4
+param_read            93    7,916         216.4         8,158         240.7           27       164.9
+entropy_words         64    7,130         149.1         7,232         509.5           38       111.0
+entropy_port          65    939           163.2         942           75.1            20       189.9
+offset_record         64    806           365.2         817           57.3            0        341.7
+mode_port             65    3,659         57.5          4,033         94.1            75       10.3
+mode_read             20    1,392         308.5         1,801         108.4           18       338.4
 ====================  ====  ============  ============  ============  ==============  =======  ============
 
-After the ECO no bus misses by more than 1.4 ps in the flow's own timing:
-source_port (-1.4 ps), prediction (-0.5) and source_to_cost (-0.1) are the
-only ones below zero. The placed slack shows where repair had to work, on the
-two request buses into the SRAM addresses (-400.1 and -71.7 ps) and on the
-source and prediction legs into the cost unit. The long buses still do not
-keep to M5 to M7: link_residual has 18%, recon_to_statistics 16% and the
-reconstruction 10% there.
+After the ECO every bus meets its cycle in the flow's own timing. The placed
+slack shows where repair had to work: the request buses into the SRAM
+addresses (source_request -313.5 ps, row_request -84.6 ps) and the source and
+prediction legs into the cost unit (-146.2 and -129.2 ps). The long buses
+still do not keep to M5 to M7: recon_to_statistics has 12% there and the
+reconstruction 11%.
 
 How the figures are taken
 -------------------------

@@ -91,11 +91,16 @@ the chip side counts against that share.
 Power
 -----
 
-The block's grid has M1 and M2 rails and straps on M5, M6 and M7. The chip
-grid on M8 and M9 is drawn over the block at the chip's pitch, and the
-block's power pins (VDD and VSS) are on M9. The grid is fed at bump sites
-50 um apart for each rail, each a 16 um pad over the M9 straps, with VDD and
-VSS sites staggered.
+The block's grid has M1 and M2 rails and straps on M5, M6 and M7, with M5
+straps every 2.16 um over each SRAM and M5 to M7 straps at that pitch over
+the register file. The chip grid on M8 and M9 is drawn over the block at the
+chip's pitch, taken as 5.4 um with 1.6 um straps, and the block's power pins
+(VDD and VSS) are on M9. The grid is fed at bump sites 50 um apart for each
+rail, each a 16 um pad over the M9 straps, with VDD and VSS sites staggered.
+The analysis places the lattice with VDD sites at (15 + 50i, 17 + 50j) um
+and VSS sites at (40 + 50i, 42 + 50j) um from the block's lower left corner,
+26 sites on each rail (signoff/power_sources.toml). The chip must match this
+grid and lattice, or the drop must be analysed again.
 
 The specification's limit holds static IR drop to 3% of the supply on each
 rail, counted from the bump pads to the cells. Drops add across a hierarchy,
@@ -104,7 +109,8 @@ before the pads comes on top of the block's 3%. The chip's IR-drop limit must
 therefore be shared out between the levels, with 3% of the supply left to
 this block.
 
-The analysis takes these macro powers, which are estimates:
+The analysis adds these macro powers, which are estimates, to each macro's
+Liberty power:
 
 ===========================  =====  ========  ========
 macro                        count  each      total
@@ -115,8 +121,11 @@ fakeregfile_64x64            1      0.8 mW    0.8 mW
 all macros                   31               44.8 mW
 ===========================  =====  ========  ========
 
-The power of the logic, taken from the workload's activity, and the IR drop
-itself are not yet measured.
+The macros' Liberty power is almost all the energy of their clock pins at
+every edge, since the macros are clocked in every cycle: 4.0 mW for each
+256x64 and 7.9 mW for the register file at 680 ps. On the workload the block
+draws 215 mW at TT, 176 mW of it in the macros (whole sign-off run 19). The
+static drop on run 22's layout is given in the README.
 
 Transform neighbor
 ------------------

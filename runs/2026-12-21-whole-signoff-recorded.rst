@@ -70,3 +70,36 @@ power at TT                      215 mW             215.1 mW
 
 What was not run: the DRC deck covered 177 of the die's 882 windows, as
 drawn by the command. No other check was left out.
+
+The grid after run 19
+---------------------
+
+Two grid changes followed, each judged by a flow run and the sign-off
+command's IR and slack checks before the next.
+
+* Run 20 (commit 3fac949). The SRAM grid covers each macro alone, so the
+  core's M5 straps reach the rails beside it again, and the grid stage gives
+  no PDN-0257 warning. The chip's grid on M8 and M9 is drawn at 5.4 um in
+  place of 10.8 um: its straps are thin for their width (0.4 ohm a square),
+  and the NW corner drew its current over 30 um of them. Run 21 on it read
+  VDD 3.80% and VSS 3.44%, both at the register file's pin node; no other
+  node passed 2.1% on VDD and 1.6% on VSS, and the cells beside the register
+  file saw 6 mV. Setup missed by 1.7 ps on three input paths (mode_data into
+  u_mode_input.word_data), which carry five hold buffers each.
+* Run 22 (commit 8aaced9). The register file draws 8.7 mW (the locked 0.8 mW
+  on top of its Liberty's 7.9 mW, which is the energy of its two clock pins
+  at every edge) on 8.4 x 28 um. Of the 27 mV at its node, about 20 mV lay
+  between its pins and M8: the vias up to M7 (1x2 and 4x1 cuts at 11.8 and
+  8.2 ohm a cut) and one M7 strap of each rail over it. It has a grid of its
+  own now, with M5, M6 and M7 straps every 2.16 um (52 vias from M5 to M6 and
+  52 from M6 to M7 on each rail, against 20 and 5). The flow met timing after
+  the ECO (+0.3 ps).
+
+==========================  ==============  ==============  ==============
+figure                      run 19 (r. 17)  run 21 (r. 20)  run 23 (r. 22)
+==========================  ==============  ==============  ==============
+IR drop VDD                 29.38%          3.80%           not ended
+IR drop VSS                 5.39%           3.44%           not ended
+setup slack, func SS        +0.056 ps       -1.7 ps         not ended
+hold slack, FF              +7.3 ps         met             not ended
+==========================  ==============  ==============  ==============

@@ -26,10 +26,16 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 14    ECO after detailed routing   9ce933c              -5.2      -0.008      +5.3      0         0      175,273     27,217
 15    whole sign-off on run 14     b60950d              -2.4      -0.003      +4.9      n/a       3 [2]  n/a         n/a
 16    CI on a clean clone, ECO     4b153d8              -2.1      -0.012      +3.7      0         0      176,772     27,381
+17    ECO after detailed routing   b60950d              -1.0      -0.006      +7.5      0         0      175,794     27,273
+18    bench, coverage, mutants     b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+19    whole sign-off on run 17     b60950d              +0.056    0           +7.3      n/a       2 [2]  n/a         27,143
+20    ECO after detailed routing   b60950d              -0.7      -0.001      +1.5      0         0      179,282     27,626
+21    sign-off IR, slack, run 20   b60950d              -1.7      -0.003      n/a       n/a       n/a    n/a         n/a
+22    ECO after detailed routing   b60950d              +0.3      0           +7.4      0         0      175,114     27,207
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
-markers. Run 15 had not ended when this table was written.
+markers, on 177 of the die's 882 windows. Run 15 never ended.
 
 [1] Synthesis figures are by ideal clocks and fan-out wires before any
 repair; the synthesis tool's own layout estimate for run 1 was a miss of
@@ -44,3 +50,11 @@ over failing endpoints) in "Sign-off timing on run 8", runs 12 to 14 in
 "Timing in the RTL", and run 15 in "Whole sign-off on the freeze layout".
 Run 16 is the CI run of a clean clone with an empty HOME (8 steps passed, two
 of them on listed open items, in 46 minutes beside run 15).
+
+Runs 17 to 22 are in the record "Whole sign-off, recorded" and, for run 18,
+in "Mutants". Run 17 is the first layout with the SRAM straps and the new
+bump lattice (commit 12b7867), run 19 the whole sign-off run on it, the first
+that ended. Runs 20 and 22 add the grid fixes of commits 3fac949 and 8aaced9,
+and run 21 is the sign-off command's IR, slack and electrical checks on run
+20 (its clocks check was stopped). The flow runs used 12 threads; the CI run
+on commit a26dcaf, with 4, gave run 22's figures again.
