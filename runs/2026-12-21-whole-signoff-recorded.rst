@@ -98,8 +98,30 @@ command's IR and slack checks before the next.
 ==========================  ==============  ==============  ==============
 figure                      run 19 (r. 17)  run 21 (r. 20)  run 23 (r. 22)
 ==========================  ==============  ==============  ==============
-IR drop VDD                 29.38%          3.80%           not ended
-IR drop VSS                 5.39%           3.44%           not ended
-setup slack, func SS        +0.056 ps       -1.7 ps         not ended
-hold slack, FF              +7.3 ps         met             not ended
+IR drop VDD                 29.38%          3.80%           2.42%
+IR drop VSS                 5.39%           3.44%           2.28%
+setup slack, func SS        +0.056 ps       -1.7 ps         +7.2 ps
+hold slack, FF              +7.3 ps         met             +7.0 ps
 ==========================  ==============  ==============  ==============
+
+Run 23, the whole run on run 22
+-------------------------------
+
+Run 23 is ``signoff run signoff/intra_sao.toml -j 6 --record`` at commit
+a26dcaf, on the layout of run 22. Excerpts::
+
+    PASS  slack        36 of 36 items passed, 3495 s
+    PASS  ir           2 of 2 items passed, 3702 s
+    PASS  rtl          7 of 7 items passed, 4923 s
+    PASS  mutants      2 of 2 items passed, 5353 s
+    OPEN  drc          3 of 4 items passed, 5987 s
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (130.22, 147.01) in intra_sao, (270.94, 22.55) in intra_sao
+    (the run had not ended when this record was written)
+
+The worst setup slack at SS is +7.2 ps in func and +369 ps in shift, the
+worst hold slack +7.0 ps at FF in both. The static drop is 16.9 mV (2.42%)
+on VDD and 16.0 mV (2.28%) on VSS, both at the register file's pin node,
+which its own grid took from 26.6 mV and 24.1 mV. The three mutant survivors
+are the equivalent ones of the record "Mutants". The DRC markers again lie
+in standard cells, at places other than run 19's.

@@ -32,6 +32,7 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 20    ECO after detailed routing   b60950d              -0.7      -0.001      +1.5      0         0      179,282     27,626
 21    sign-off IR, slack, run 20   b60950d              -1.7      -0.003      n/a       n/a       n/a    n/a         n/a
 22    ECO after detailed routing   b60950d              +0.3      0           +7.4      0         0      175,114     27,207
+23    whole sign-off on run 22     b60950d              +7.2      0           +7.0      n/a       2 [2]  n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -56,5 +57,6 @@ in "Mutants". Run 17 is the first layout with the SRAM straps and the new
 bump lattice (commit 12b7867), run 19 the whole sign-off run on it, the first
 that ended. Runs 20 and 22 add the grid fixes of commits 3fac949 and 8aaced9,
 and run 21 is the sign-off command's IR, slack and electrical checks on run
-20 (its clocks check was stopped). The flow runs used 12 threads; the CI run
-on commit a26dcaf, with 4, gave run 22's figures again.
+20 (its clocks check was stopped). Run 23 is the whole sign-off run on run 22.
+The flow runs used 12 threads; the CI run on commit a26dcaf, with 4, gave run
+22's figures again and passed its eight steps in 51 minutes.
