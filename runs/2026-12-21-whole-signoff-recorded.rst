@@ -117,7 +117,13 @@ a26dcaf, on the layout of run 22. Excerpts::
     OPEN  drc          3 of 4 items passed, 5987 s
             fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction
             perpendicular to the M1 length' at (130.22, 147.01) in intra_sao, (270.94, 22.55) in intra_sao
-    (the run had not ended when this record was written)
+    PASS  exceptions   3 of 3 items passed, 8086 s
+    PASS  constrained  19 of 19 items passed, 8088 s
+    PASS  clocks       16 of 16 items passed, 8088 s
+    OPEN  sdc          20 of 21 items passed, 8104 s
+
+The routing check, the goals and the verdict had not come when this record
+was written, so runs/signoff.csv still holds run 19's figures.
 
 The worst setup slack at SS is +7.2 ps in func and +369 ps in shift, the
 worst hold slack +7.0 ps at FF in both. The static drop is 16.9 mV (2.42%)
