@@ -121,9 +121,14 @@ a26dcaf, on the layout of run 22. Excerpts::
     PASS  constrained  19 of 19 items passed, 8088 s
     PASS  clocks       16 of 16 items passed, 8088 s
     OPEN  sdc          20 of 21 items passed, 8104 s
+    PASS  routing      6 of 6 items passed, 9037 s
+    PASS  goals        1 of 1 items passed, 0 s
 
-The routing check, the goals and the verdict had not come when this record
-was written, so runs/signoff.csv still holds run 19's figures.
+The verdict::
+
+    SIGNOFF OPEN intra_sao (not signed off): 26 passed; open: drc, sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv now holds run 23's figures.
 
 The worst setup slack at SS is +7.2 ps in func and +369 ps in shift, the
 worst hold slack +7.0 ps at FF in both. The static drop is 16.9 mV (2.42%)
