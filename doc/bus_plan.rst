@@ -74,41 +74,41 @@ file), so a bus that fans out from the twelve row-buffer banks counts 12 times
 64 capture bits. A cycle count "n of m" places the bus in a chain of fixed
 latency. A port bus has one register inside the block and gets the period less
 the port budget and 20 ps of uncertainty. Long buses are planned on M5 to M7
-over the macros, and local ones may use any signal layer, M1 to M7.
+over the macros, and local ones may use any signal layer, M2 to M7.
 
 ====================  =====  ===========  ======  ====================================  ==============================================
 bus                   bits   cycles       layers  from                                  to
 ====================  =====  ===========  ======  ====================================  ==============================================
-source_port           162    port 375 ps  M1-M7   src_data, src_valid, src_last pins    source input registers
-source_write          160    1            M1-M7   source input head register            source store write data
+source_port           162    port 375 ps  M2-M7   src_data, src_valid, src_last pins    source input registers
+source_write          160    1            M2-M7   source input head register            source store write data
 source_request        80     1 of 2       M5-M7   scheduler and offset-pass requests    source store address and enables (8 banks)
-source_read           320    2 of 2       M1-M7   source store outputs                  source tile registers A and B
+source_read           320    2 of 2       M2-M7   source store outputs                  source tile registers A and B
 source_to_cost        160    1            M5-M7   source tile register A                Hadamard difference, residual output register
 source_to_statistics  160    1            M5-M7   source tile register B                offset-pass difference registers
-prediction            160    1 of 3       M1-M7   prediction register                   Hadamard pairs, held predictions, residual
-link_residual         185    port 240 ps  M1-M7   residual output registers             xfm_res pins (data, tag, valid)
+prediction            160    1 of 3       M2-M7   prediction register                   Hadamard pairs, held predictions, residual
+link_residual         185    port 240 ps  M2-M7   residual output registers             xfm_res pins (data, tag, valid)
 link_return           185    2 of 3       M5-M7   xfm_rec pins (data, tag, valid)       link input registers
-reconstruction        176    3 of 3       M1-M7   link input register                   reconstruction register
+reconstruction        176    3 of 3       M2-M7   link input register                   reconstruction register
 recon_write           160    1            M5-M7   reconstruction register               recon store write data (8 banks)
 reference_update      70     1            M5-M7   reconstruction register               reference line registers
 recon_request         80     1 of 2       M5-M7   link and offset-pass requests         recon store address and enables (8 banks)
-recon_read            160    2 of 2       M1-M7   recon store outputs                   recon tile register
+recon_read            160    2 of 2       M2-M7   recon store outputs                   recon tile register
 recon_to_statistics   160    1            M5-M7   recon tile register                   offset-pass registers
-recon_to_output       160    1            M1-M7   recon tile register                   deblocking queue and output register
-deblocking_port       162    port 305 ps  M1-M7   deblocking output registers           dbk_data, dbk_valid, dbk_last pins
+recon_to_output       160    1            M2-M7   recon tile register                   deblocking queue and output register
+deblocking_port       162    port 305 ps  M2-M7   deblocking output registers           dbk_data, dbk_valid, dbk_last pins
 row_request           120    1 of 3       M5-M7   prefetch and offset-pass requests     row-buffer address and enables (12 banks)
-row_capture           768    2 of 3       M1-M7   row-buffer outputs                    capture registers
+row_capture           768    2 of 3       M2-M7   row-buffer outputs                    capture registers
 row_prefetch          768    3 of 3       M5-M7   capture registers (bank select)       reference line registers
 row_offset_read       768    1            M5-M7   capture registers (bank select)       offset-pass line registers
 row_offset_write      64     1            M5-M7   offset-pass write register            row-buffer write data (12 banks)
-statistics            36     1            M1-M7   head accumulator (count, sum)         offset decision
+statistics            36     1            M2-M7   head accumulator (count, sum)         offset decision
 param_write           93     1            M5-M7   final parameters (luma, Cb, Cr)       parameter RAM write data
 param_read            93     1            M5-M7   parameter RAM outputs                 merge-up parameter registers
-entropy_words         64     1            M1-M7   offset decision, unit-word rings      entropy output register
-entropy_port          65     port 305 ps  M1-M7   entropy output registers              ent_data, ent_valid pins
+entropy_words         64     1            M2-M7   offset decision, unit-word rings      entropy output register
+entropy_port          65     port 305 ps  M2-M7   entropy output registers              ent_data, ent_valid pins
 offset_record         64     1            M5-M7   scheduler record registers            offset pass and offset decision
-mode_port             65     port 375 ps  M1-M7   mode_data, mode_valid pins            mode input registers
-mode_read             20     1            M1-M7   mode register file outputs            mode mapper word registers
+mode_port             65     port 375 ps  M2-M7   mode_data, mode_valid pins            mode input registers
+mode_read             20     1            M2-M7   mode register file outputs            mode mapper word registers
 ====================  =====  ===========  ======  ====================================  ==============================================
 
 Some widths differ from the port or word width, for these reasons:

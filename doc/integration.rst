@@ -22,7 +22,8 @@ W/4 high, so the L covers 0.4 W squared. W follows from the first synthesis at
 340 to 346 um, so a bounding box of about 340 by 170 um to 346 by 173 um. W
 is not yet measured, and the LEF abstract will carry the final outline.
 
-Signals use M1 to M7. Over the block, M8 and M9 are kept for the chip grid.
+Signals use M2 to M7; M1 holds only the cells' own shapes. Over the block,
+M8 and M9 are kept for the chip grid.
 
 Clocks and resets
 -----------------

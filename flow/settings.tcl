@@ -132,7 +132,7 @@ set crowded_fill 0.75                   ;# cell area share above which a square'
 set hold_margin 10                      ;# ps; flat timing at the chip reads hold a few ps worse
 
 # ROUTING
-set route_signal_layers M1-M7           ;# M8 and M9 belong to the chip's grid
+set route_signal_layers M2-M7           ;# M1 stays the cells': a router wire there widens a pin under its V0; M8 and M9 belong to the chip's grid
 
 # FINISHING
 # Each gap takes a filler of its neighbours' threshold implant.
