@@ -3,6 +3,11 @@ source flow/stage_report.tcl
 
 # ROUTED PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# The port budgets hang on the register nearest the mean clock arrival, which the SDC picks when
+# it is read. Read before extraction it picked by estimated wires, and a scan input's hold that
+# the flow read at +8.6 ps missed by 2.2 ps at sign-off (run 25). It is read again here, and
+# after each extraction below.
+read_sdc $::env(SDC)
 
 # REPAIR
 # Cells are sized and buffered where they stand, so that only the nets they touch are routed
@@ -48,6 +53,7 @@ write_db $stage_dir/eco.odb
 write_def $stage_dir/eco.def
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
 stage_report eco [list drc_violations $violations antenna_violations $antennas]
 # Markers that are left stand in the summary, and the flow's bars judge them against the open items.
 if {$violations > 0} { puts "ECO $violations router violations are left; see $stage_dir/drc.rpt" }

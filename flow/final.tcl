@@ -25,4 +25,5 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $stage_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
+read_sdc $::env(SDC)                    ;# port budgets against the extracted clock arrival
 stage_report final

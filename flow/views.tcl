@@ -7,9 +7,10 @@ foreach lib [concat $libs $sram_libs] { read_liberty $lib }
 read_db $::env(FROM_DB)
 
 # The constraints lack set_driving_cell, whose slow buffer would be counted into every arc.
+# The SDC comes after the parasitics, so that its port budgets follow the extracted clock arrival.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+read_sdc $::env(SDC)
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(LIBERTY)
 
 # The abstract's obstructions still cover the notch; the Makefile cuts them back to the L.
