@@ -247,10 +247,11 @@ We read the following from these figures.
   After routing the two start at the scheduler's half state and at the offset
   pass's component register.
 
-Run 22
+Run 24
 ------
 
-Run 22 is the layout of the frozen RTL with the grid of its commit. The
+Run 24 is the layout of the frozen RTL with signals routed on M2 to M7; its
+placement is run 22's, bus for bus. The
 statistics bus starts at the offset pass's head register (``head_count`` and
 ``head_sum``), which the RTL freeze put between the accumulators and the
 offset decision, so its plan line names that register. Placed figures are
@@ -261,44 +262,47 @@ own SPEF with the trees propagated, after the ECO.
 ====================  ====  ============  ============  ============  ==============  =======  ============
 bus                   bits  placed total  placed slack  routed total  routed longest  M5-M7 %  routed slack
 ====================  ====  ============  ============  ============  ==============  =======  ============
-source_port           162   11,989        47.8          12,259        174.3           72       19.3
-source_write          160   38,466        12.4          39,823        1293.8          84       61.2
-source_request        80    21,822        -313.5        19,875        2508.1          79       6.0
-source_read           320   60,071        38.4          61,465        1651.9          56       58.4
-source_to_cost        160   18,867        -146.2        18,954        1638.7          34       0.4
-source_to_statistics  160   10,031        291.0         10,154        115.3           60       220.1
-prediction            160   37,952        -129.2        38,425        1720.9          46       7.1
-link_residual         185   14,095        106.2         15,084        196.6           23       65.4
-link_return           185   16,315        112.4         17,099        281.7           41       65.1
-reconstruction        176   5,590         68.4          5,689         195.2           11       42.9
-recon_write           160   46,756        10.5          47,234        1354.8          81       61.7
-reference_update      70    18,410        48.6          22,365        660.4           38       65.6
-recon_request         80    13,768        -24.7         15,512        1708.7          68       12.5
-recon_read            160   44,394        27.2          45,295        1546.9          66       32.2
-recon_to_statistics   160   17,586        216.0         18,640        178.8           12       98.7
-recon_to_output       160   11,860        232.5         11,924        186.6           19       215.5
-deblocking_port       162   8,073         167.2         8,093         81.4            67       182.9
-row_request           120   11,191        -84.6         12,105        2984.2          57       4.9
-row_capture           768   48,482        304.6         49,022        155.6           73       257.8
-row_prefetch          768   40,576        64.9          45,529        430.1           29       55.2
-row_offset_read       768   33,364        75.5          35,172        255.6           31       48.8
-row_offset_write      64    24,562        117.4         26,758        576.6           58       60.8
-statistics            36    419           454.2         419           31.7            0        433.1
-param_write           93    9,048         207.9         9,776         294.2           52       165.4
-param_read            93    7,916         216.4         8,158         240.7           27       164.9
-entropy_words         64    7,130         149.1         7,232         509.5           38       111.0
-entropy_port          65    939           163.2         942           75.1            20       189.9
-offset_record         64    806           365.2         817           57.3            0        341.7
-mode_port             65    3,659         57.5          4,033         94.1            75       10.3
-mode_read             20    1,392         308.5         1,801         108.4           18       338.4
+source_port           162   11,989        47.8          12,287        175.0           82       19.2
+source_write          160   38,466        12.4          39,855        1275.2          86       57.4
+source_request        80    21,822        -313.5        19,681        2482.9          81       28.7
+source_read           320   60,071        38.4          61,448        1653.7          56       28.9
+source_to_cost        160   18,867        -146.2        19,030        1548.0          38       4.6
+source_to_statistics  160   10,031        291.0         10,150        114.1           65       243.1
+prediction            160   37,952        -129.2        38,601        1676.4          47       9.8
+link_residual         185   14,095        106.2         14,970        209.2           17       57.3
+link_return           185   16,315        112.4         16,956        283.8           51       64.1
+reconstruction        176   5,590         68.4          5,705         189.7           12       66.8
+recon_write           160   46,756        10.5          47,525        1372.3          84       47.6
+reference_update      70    18,410        48.6          22,297        615.6           37       115.4
+recon_request         80    13,768        -24.7         15,429        1698.2          71       14.4
+recon_read            160   44,394        27.2          45,247        1551.7          74       43.9
+recon_to_statistics   160   17,586        216.0         18,597        180.5           14       107.4
+recon_to_output       160   11,860        232.5         11,906        189.4           18       207.2
+deblocking_port       162   8,073         167.2         8,714         80.8            65       161.1
+row_request           120   11,191        -84.6         11,896        2814.8          60       21.3
+row_capture           768   48,482        304.6         48,977        155.1           83       274.6
+row_prefetch          768   40,576        64.9          45,334        427.9           32       76.1
+row_offset_read       768   33,364        75.5          35,081        255.3           35       64.7
+row_offset_write      64    24,562        117.4         26,922        577.7           62       85.9
+statistics            36    419           454.2         421           31.4            1        431.5
+param_write           93    9,048         207.9         9,678         291.3           58       156.7
+param_read            93    7,916         216.4         8,161         239.8           36       166.5
+entropy_words         64    7,130         149.1         7,192         539.9           41       112.3
+entropy_port          65    939           163.2         1,112         76.0            28       179.3
+offset_record         64    806           365.2         816           57.3            0        327.3
+mode_port             65    3,659         57.5          3,951         89.0            83       23.3
+mode_read             20    1,392         308.5         1,807         107.0           36       335.8
 ====================  ====  ============  ============  ============  ==============  =======  ============
 
 After the ECO every bus meets its cycle in the flow's own timing. The placed
 slack shows where repair had to work: the request buses into the SRAM
 addresses (source_request -313.5 ps, row_request -84.6 ps) and the source and
 prediction legs into the cost unit (-146.2 and -129.2 ps). The long buses
-still do not keep to M5 to M7: recon_to_statistics has 12% there and the
-reconstruction 11%.
+still do not keep to M5 to M7: recon_to_statistics has 14% there and the
+reconstruction 12%. Against run 22 (M1 to M7), the routed lengths moved by
+under 8%, except entropy_port's (942 to 1,112 um, a short bus), and every
+bus kept its slack positive; the tightest are
+source_to_cost (+4.6 ps) and prediction (+9.8 ps), both into the cost unit.
 
 How the figures are taken
 -------------------------

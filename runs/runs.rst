@@ -33,6 +33,11 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 21    sign-off IR, slack, run 20   b60950d              -1.7      -0.003      n/a       n/a       n/a    n/a         n/a
 22    ECO after detailed routing   b60950d              +0.3      0           +7.4      0         0      175,114     27,207
 23    whole sign-off on run 22     b60950d              +7.2      0           +7.0      n/a       2 [2]  n/a         n/a
+24    ECO, signals on M2 to M7     b60950d              +0.3      0           +8.6      0         0      175,432     27,242
+25    whole sign-off on run 24     b60950d              +7.7      0           -2.2      n/a       n/a    n/a         n/a
+26    ECO, constraints re-read     b60950d              +0.2      0           +5.8      0         0      175,584     27,258
+27    whole sign-off on run 26     b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+28    sign-off drc on run 24       b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -60,3 +65,11 @@ and run 21 is the sign-off command's IR, slack and electrical checks on run
 20 (its clocks check was stopped). Run 23 is the whole sign-off run on run 22.
 The flow runs used 12 threads; the CI run on commit a26dcaf, with 4, gave run
 22's figures again and passed its eight steps in 51 minutes.
+
+Runs 24 to 28 are in the record "M1 left to the cells". Run 24 routes
+signals on M2 to M7 (commit 9353b11); run 25, the whole sign-off run on it,
+was stopped on a hold miss of -2.2 ps at one scan input (its setup and hold
+figures above are the sign-off command's); run 26 is the ECO after the
+constraints were read again on extracted wires (commit 4359937). Runs 27
+(whole sign-off on run 26) and 28 (drc alone, seed 7, on run 24) were cut
+off when the machine stopped, and left no figures.
