@@ -134,6 +134,55 @@ either ended, and their folders were lost with it. Of run 27, lock, design,
 placement, coverage, grid, crossings and equiv had passed; nothing else of
 either run is known.
 
+Run 29, the flow built again at commit 4359937
+----------------------------------------------
+
+On a new machine with an empty build folder, ``make all THREADS=12
+CPUS=0-11`` built every stage from the committed files. Its figures equal
+run 26's: setup +0.2 ps at SS and hold +5.8 ps at FF after the ECO (the
+ECO's summary), 2,272 hold buffers, 175,584 cells, 27,258.0 um2, router
+DRC 0, antenna violations 0. The own checks ran on it (``make -k checks
+bus_report floorplan_check``): four-state on the RTL, synthesized and final
+netlists, scan shift through 17 chains, SLVT share 20.4%, utilization 61.6%,
+the bus report (30 buses, 0 failures) and the floorplan check, which fails
+only on the listed chain length.
+
+Runs 30 to 32, the sign-off command's checks on run 29
+------------------------------------------------------
+
+A whole sign-off run takes over two hours on this layout; the session had
+not the time left for one, so it was started and stopped at once (it
+recorded nothing), and the checks that the layout change touches were run
+alone, each with its own output folder:
+
+* Run 30, ``--only slack,electrical -j 8``: both pass.
+* Run 31, ``--only drc -j 4`` with the default seed: passes.
+* Run 32, ``--only equiv,lvs,routing,antenna,clocks,sdc,constrained,
+  exceptions,crossings,ir,parasitics,corners -j 8``: results below as far
+  as it had come when this was written.
+
+Excerpt of run 30 (report.json and the log)::
+
+  PASS  electrical   13 of 13 items passed, 805 s
+  PASS  slack        36 of 36 items passed, 808 s
+  figures: period_ns=0.68 setup_slack_ns=0.003173 hold_slack_ns=0.00481
+  setup/func/SS  0.003173 ns, src_data[107] to u_src_input.head_data[107]$_DFFE_PP_/D
+  hold/func/FF   0.00481 ns, mode_data[58] to u_mode_input.word_data[58]$_DFF_P_/D
+  setup/shift/SS 0.36269 ns
+
+Excerpt of run 31::
+
+  PASS  drc          3 of 3 items passed, 1721 s
+  note: the deck ran on 177 of the die's 882 windows; --seed draws others
+  note: 150204 markers lie in 13 rules that stock blocks break too, and are not judged
+
+What was not run on run 29: lock, design, bench, coverage, mutants, gatesim,
+size, rtl, structure, frozen, placement, macros, grid, power, rebuilt,
+levels, goals, faults and record. Run 25 passed all of these on run 24,
+whose placement run 29 shares; the ECO added hold buffers since, so gatesim,
+structure, placement, power and the record are owed on run 29. No whole
+sign-off run has ended on run 29, so no verdict stands for it.
+
 Synthesis warnings, read but not proved
 ---------------------------------------
 

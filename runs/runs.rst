@@ -38,6 +38,10 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 26    ECO, constraints re-read     b60950d              +0.2      0           +5.8      0         0      175,584     27,258
 27    whole sign-off on run 26     b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 28    sign-off drc on run 24       b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+29    ECO, flow built again        b60950d              +0.2      0           +5.8      0         0      175,584     27,258
+30    sign-off slack on run 29     b60950d              +3.2      0           +4.8      n/a       n/a    n/a         n/a
+31    sign-off drc on run 29       b60950d              n/a       n/a         n/a       n/a       0      n/a         n/a
+32    sign-off checks on run 29    b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -73,3 +77,9 @@ figures above are the sign-off command's); run 26 is the ECO after the
 constraints were read again on extracted wires (commit 4359937). Runs 27
 (whole sign-off on run 26) and 28 (drc alone, seed 7, on run 24) were cut
 off when the machine stopped, and left no figures.
+
+Run 29 is the flow built again from commit 4359937 on an empty build folder,
+with run 26's figures; runs 30 to 32 are the sign-off command's checks run
+alone on it (slack and electrical; drc; equivalence, LVS, routing, antenna,
+clocks, constraints, crossings, IR, parasitics and corners), in the same
+record.
