@@ -176,6 +176,20 @@ Excerpt of run 31::
   note: the deck ran on 177 of the die's 882 windows; --seed draws others
   note: 150204 markers lie in 13 rules that stock blocks break too, and are not judged
 
+Excerpt of run 32's log, the checks it had ended when this was written
+(sdc and antenna had not ended, and their results are not known)::
+
+  PASS  equiv        6 of 6 items passed, 175 s
+  PASS  crossings    6 of 6 items passed, 183 s
+  PASS  lvs          7 of 7 items passed, 783 s
+  PASS  parasitics   3 of 3 items passed, 1273 s
+  PASS  corners      11 of 11 items passed, 1273 s
+  PASS  ir           2 of 2 items passed, 1648 s
+  PASS  exceptions   3 of 3 items passed, 2996 s
+  PASS  constrained  19 of 19 items passed, 2997 s
+  PASS  clocks       16 of 16 items passed, 2997 s
+  PASS  routing      6 of 6 items passed, 3509 s
+
 What was not run on run 29: lock, design, bench, coverage, mutants, gatesim,
 size, rtl, structure, frozen, placement, macros, grid, power, rebuilt,
 levels, goals, faults and record. Run 25 passed all of these on run 24,
