@@ -151,7 +151,7 @@ congestion_picture: global_route
 floorplan_check: place
 	checks/floorplan_check --settings $(SETTINGS) --start $(BUILD)/scan_swap/scan_swap.def --placed $(PLACED_DEF)
 
-# The check must refuse a copy of the placed design with one SRAM turned R90.
+# The check must refuse a copy of the placed design with one SRAM turned R90,
 floorplan_check_bad: place
 	@mkdir -p $(BUILD)/checks
 	tests/cases/rotated_macro.py $(PLACED_DEF) $(BUILD)/checks/rotated_macro.def
@@ -161,6 +161,14 @@ floorplan_check_bad: place
 	    if [ $$status -eq 1 ] && grep -q "^FAIL macro_orientation" $(BUILD)/checks/rotated_macro.txt; then \
 	        echo "floorplan_check refused the turned macro, as it must"; \
 	    else echo "floorplan_check passed a turned macro or could not run (exit $$status)"; exit 1; fi
+	@# and the placed design held to a plan of 600 flops a chain, which wants twice the chains
+	@sed 's/^set scan_target_length .*/set scan_target_length 600/' $(SETTINGS) > $(BUILD)/checks/chains_of_600.tcl
+	@checks/floorplan_check --settings $(BUILD)/checks/chains_of_600.tcl --start $(BUILD)/scan_swap/scan_swap.def \
+	    --placed $(PLACED_DEF) > $(BUILD)/checks/chains_of_600.txt; status=$$?; \
+	    grep "scan_chains" $(BUILD)/checks/chains_of_600.txt; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL scan_chains.*gives [0-9]" $(BUILD)/checks/chains_of_600.txt; then \
+	        echo "floorplan_check refused chains twice the planned length, as it must"; \
+	    else echo "floorplan_check passed chains twice the planned length or could not run (exit $$status)"; exit 1; fi
 
 # Skew and insertion delay at the port registers and SRAMs, at each corner.
 clock_check_cmd = CORNER=$(2) DB=$(1) SDC=$(FUNC_SDC) REPORT=$(3) $(call layout_cmd,checks/clock_skew.tcl)

@@ -67,7 +67,7 @@ scan_shift_bad: $(STITCHED_NETLIST)
 	@mkdir -p $(CHECKS)/scan_shift_bad
 	tests/cases/cut_chain.py $(STITCHED_NETLIST) $(CHECKS)/scan_shift_bad/cut_chain.v
 	@$(call refusal,$(PIN) tools/scan_shift_sim --threads $(THREADS) $(CHECKS)/scan_shift_bad/cut_chain.v \
-	    --out $(CHECKS)/scan_shift_bad,$(CHECKS)/scan_shift_bad/result.txt,FAIL scan_shift cut_chain.v: 1 of 17 chains)
+	    --out $(CHECKS)/scan_shift_bad,$(CHECKS)/scan_shift_bad/result.txt,FAIL scan_shift cut_chain.v: 1 of 30 chains)
 
 slvt_share: synth place
 	@status=0; \

@@ -52,10 +52,10 @@ set_input_delay {*}$core -min 0 [get_ports {dbk_ready ent_ready}]
 set_output_delay {*}$core -max 305 [get_ports {dbk_valid dbk_data* dbk_last ent_valid ent_data*}]
 set_output_delay {*}$core -min 0 [get_ports {dbk_valid dbk_data* dbk_last ent_valid ent_data*}]
 
-# scan chains 0 to 15 and the scan enable
+# scan chains 0 to 28 and the scan enable
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -74,11 +74,11 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
-# scan chain 16
-set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[16]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[16]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
+# scan chain 29
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[29]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[29]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[29]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[29]}]
 
 # ASYNCHRONOUS RESET
 # rst_n is asynchronous at the pin and here reaches only the first stage of its synchroniser,

@@ -42,10 +42,10 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# scan chains 0 to 15 and the scan enable
+# scan chains 0 to 28 and the scan enable
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -64,11 +64,11 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 3000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
-# scan chain 16, and the scan enable of its flops
-set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[16]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[16]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
+# scan chain 29, and the scan enable of its flops
+set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[29]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[29]}]
+set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[29]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[29]}]
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 

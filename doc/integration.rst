@@ -155,8 +155,9 @@ stream.
 Test
 ----
 
-There are 17 scan chains, 16 on clk and one on hclk, of about 1,200 flops
-each (not yet measured), stitched in the layout. scan_en also drives the test
+There are 30 scan chains, 29 on clk of about 1,200 flops each and one on
+hclk of 168 flops, stitched in the layout (lengths measured: see the
+floorplan check in the README). scan_en also drives the test
 enable of every clock gate, and test_mode lets the rst_n pin drive the core
 reset directly, past its synchroniser.
 

@@ -112,10 +112,10 @@ at 1 in scan shift.
    ==============  ===  ====  ======  ===================  ======  ===============================================
    scan_en         in   1     clk     west                 340 ps  scan shift, and test enable of every clock gate
    test_mode       in   1     static  west                 static  rst_n pin replaces the synchronised core reset
-   scan_in[15:0]   in   16    clk     west                 340 ps  inputs of the 16 core chains
-   scan_in[16]     in   1     hclk    west                 1.0 ns  input of the hclk chain
-   scan_out[15:0]  out  16    clk     west                 340 ps  outputs of the 16 core chains
-   scan_out[16]    out  1     hclk    west                 1.0 ns  output of the hclk chain
+   scan_in[28:0]   in   29    clk     west                 340 ps  inputs of the 29 core chains
+   scan_in[29]     in   1     hclk    west                 1.0 ns  input of the hclk chain
+   scan_out[28:0]  out  29    clk     west                 340 ps  outputs of the 29 core chains
+   scan_out[29]    out  1     hclk    west                 1.0 ns  output of the hclk chain
    ==============  ===  ====  ======  ===================  ======  ===============================================
 
 Registers

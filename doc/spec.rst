@@ -433,8 +433,10 @@ which then apply from the next CTU start (the picture size from the next
 picture start). The core keeps its sticky status bits, so the AHB side reads
 them again after the first status transfer.
 
-Every register is a scan flop. There are 17 scan chains, 16 on clk and one on
-hclk, stitched in the layout. Clock gates are ICGx1 cells behind a
+Every register is a scan flop. There are 30 scan chains, 29 on clk and one on
+hclk, stitched in the layout. The chain count follows the flop count: the clk
+domain's about 34,860 flops give 29 chains of about 1,200, and hclk's 168 flops
+one chain. A chain never ends on a synchroniser's first stage. Clock gates are ICGx1 cells behind a
 clock_gate wrapper, with scan_en on the test enable.
 
 Memories

@@ -107,8 +107,9 @@ set power_cut_pitch {M6 {0.34 0.08} M8 {0.114 0.114}}
 # SCAN
 set scan_enable_port scan_en
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-# Chains by clock, numbered in this order: clk gets chains 0 to 15 and hclk chain 16.
-set scan_chains {clk 16 hclk 1}
+# Chains by clock, numbered in this order: clk gets chains 0 to 28 and hclk chain 29. The clk
+# domain has about 34,860 flops, so 29 chains hold about 1,200 each; hclk has 168, one chain.
+set scan_chains {clk 29 hclk 1}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_target_length 1200

@@ -53,8 +53,8 @@ module intra_sao #(
     // TEST
     input  logic         scan_en,
     input  logic         test_mode,
-    input  logic [16:0]  scan_in,
-    output logic [16:0]  scan_out
+    input  logic [29:0]  scan_in,     // chains 0 to 28 on clk, chain 29 on hclk
+    output logic [29:0]  scan_out
 );
 
     // Only whole tiles per cycle (16 lanes) or per two cycles (8 lanes) keep the throughput goal.

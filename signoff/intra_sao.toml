@@ -34,7 +34,7 @@ model = ["models/fakeregfile_64x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into 17 chains after placement"
+reason = "scan flops are swapped in and stitched into 30 chains after placement"
 
 # CROSSINGS
 [[crossing]]

@@ -73,7 +73,7 @@ module intra_sao_tb;
     logic         ahb_hreadyout;
     logic         ahb_hresp;
     logic [31:0]  ahb_hrdata;
-    logic [16:0]  scan_out;
+    logic [29:0]  scan_out;
 
     intra_sao dut (
         .clk           (clk),
@@ -112,7 +112,7 @@ module intra_sao_tb;
         .ahb_hrdata    (ahb_hrdata),
         .scan_en       (1'b0),
         .test_mode     (test_mode),
-        .scan_in       (17'h0),
+        .scan_in       (30'h0),
         .scan_out      (scan_out)
     );
 

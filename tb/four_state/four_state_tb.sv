@@ -47,8 +47,8 @@ module four_state_tb;
     logic [31:0]  ahb_hrdata;
     logic         scan_en = 1'b0;
     logic         test_mode = 1'b0;
-    logic [16:0]  scan_in = '0;
-    logic [16:0]  scan_out;
+    logic [29:0]  scan_in = '0;
+    logic [29:0]  scan_out;
 
     intra_sao dut (.*);
 

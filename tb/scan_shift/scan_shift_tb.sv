@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-    localparam int CHAINS = 17;
+    localparam int CHAINS = 30;
     localparam int MAX_LENGTH = 8192;
     localparam int PATTERN_BITS = 160;
 
@@ -27,8 +27,8 @@ module scan_shift_tb;
     logic         ahb_hreadyout;
     logic         ahb_hresp;
     logic [31:0]  ahb_hrdata;
-    logic [16:0]  scan_in = '0;
-    logic [16:0]  scan_out;
+    logic [29:0]  scan_in = '0;
+    logic [29:0]  scan_out;
 
     intra_sao dut (
         .clk           (clk),
