@@ -63,14 +63,56 @@ proc ends_on_first_stage {inst} {
     string match $::scan_sync_first_stage [string map {\\ {}} [$inst getName]]
 }
 
+# CHAIN ENDS
+# A scan output is also timed in func, from its chain's last flop, so a chain that ended where
+# the snake was cut, far across the die, missed setup at the port (-99 ps at scan_out[8] after
+# the tree, which stopped the repair). Each chain therefore ends on a flop next to its own scan
+# output: the clock's flops nearest the test pins are taken out of the snake and handed out by
+# height, one to each chain. The hop to it is a scan input, timed only in shift.
+proc pin_centre {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc chain_ends {members first count} {
+    set outputs {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        lassign [pin_centre "$::scan_out_port\[$chain\]"] x y
+        lappend outputs [list $chain $x $y]
+    }
+    set mean_x [expr {[::tcl::mathop::+ {*}[lmap output $outputs { lindex $output 1 }]] / $count}]
+    set mean_y [expr {[::tcl::mathop::+ {*}[lmap output $outputs { lindex $output 2 }]] / $count}]
+    set near {}
+    foreach member $members {
+        if {[ends_on_first_stage [lindex $member 0]]} continue
+        lassign $member inst x y
+        lappend near [list $inst $x $y [expr {abs($x - $mean_x) + abs($y - $mean_y)}]]
+    }
+    set near [lrange [lsort -real -index 3 $near] 0 [expr {$count - 1}]]
+    if {[llength $near] < $count} { error "too few flops to end $count chains" }
+    set ends {}
+    foreach output [lsort -real -index 2 $outputs] end [lsort -real -index 2 $near] {
+        dict set ends [lindex $output 0] [lindex $end 0]
+    }
+    return $ends
+}
+
 set chain 0
 set chains {}
 foreach {clock count} $scan_chains {
     if {![dict exists $flops $clock]} { error "no flops on clock $clock" }
-    set order [snake [dict get $flops $clock]]
+    set ends [chain_ends [dict get $flops $clock] $chain $count]
+    set enders [dict values $ends]
+    set order {}
+    foreach inst [snake [dict get $flops $clock]] {
+        if {$inst ni $enders} { lappend order $inst }
+    }
     set total [llength $order]
     for {set part 0} {$part < $count} {incr part} {
         set members [lrange $order [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+        lappend members [dict get $ends $chain]
         # A chain that would end on a first stage ends on the nearest flop before it that is none.
         set last [expr {[llength $members] - 1}]
         for {set at $last} {$at >= 0 && [ends_on_first_stage [lindex $members $at]]} {incr at -1} {}
