@@ -184,6 +184,10 @@ ready are both high.
   fall and the core's reset are lost with the rest of the core's state. A beat
   that was waiting on dbk_* or ent_* is dropped, which is the only case in
   which the block lowers a valid without a transfer.
+* Before the core's first reset has acted, every clk output carries the
+  registers' power-up state, so a neighbour ignores the streams and the
+  transform link until then (the bench's neighbour model does so from the
+  fourth clk edge with rst_n low).
 * After rst_n, src_ready and mode_ready stay low until the first
   configuration transfer has landed in the core. That landing also sets
   CONFIG_LANDED, which the AHB side reads after the following status

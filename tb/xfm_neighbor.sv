@@ -28,6 +28,8 @@ module xfm_neighbor (
     int           unit_count;
     int           unit_index;
     int           cycle;
+    int           low_edges;             // clk edges in a row with rst_n low
+    logic         reset_acted;           // the core's first reset has acted
 
     initial begin
         failures = 0;
@@ -36,6 +38,8 @@ module xfm_neighbor (
         unit_index = 0;
         unit_tag = '0;
         cycle = 0;
+        low_edges = 0;
+        reset_acted = 1'b0;
         rec_valid = 1'b0;
         rec_tag = '0;
         rec_data = '0;
@@ -105,14 +109,17 @@ module xfm_neighbor (
     endtask
 
     // The neighbor is not reset with the core: units sent before rst_n still come back, and a unit cut short
-    // while rst_n is low is dropped.
+    // while rst_n is low is dropped. Until the core's first reset has acted (from the fourth clk edge with
+    // rst_n low, as the interface gives it), the link carries power-up state and is ignored.
     always @(posedge clk) begin
         int slot;
         cycle = cycle + 1;
         if (!rst_n) units_taken = 0;
+        low_edges = rst_n ? 0 : low_edges + 1;
+        if (low_edges >= 4) reset_acted = 1'b1;
 
         // WHOLE UNITS IN
-        if (res_valid === 1'b1) begin
+        if (res_valid === 1'b1 && reset_acted) begin
             if (unit_count == 0) unit_tag = res_tag;
             else if (res_tag !== unit_tag)
                 report($sformatf("unit %0d: tag changed from %02h to %02h inside the unit", units_taken, unit_tag,
