@@ -144,3 +144,14 @@ bus_report_bad_wire: final
 	@mkdir -p $(BUS_REPORT)
 	tests/cases/lifted_bus_wire.py $(FINAL_DEF) $(BUS_REPORT)/lifted_wire.def
 	@$(call refusal,checks/bus_report --plan $(BUS_PLAN) $(BUS_REPORT)/lifted_wire.def,$(BUS_REPORT)/lifted_wire.txt,FAIL lifted_wire recon_write)
+
+# RANGE ASSERTIONS
+# The plain target runs the bench's twelve runs in four states, where a macro enable can be unknown.
+# The bad target runs the bench on copies of the RTL with one index or enable broken, and passes only
+# when every assertion fires on its copy.
+.PHONY: range_assertions range_assertions_bad
+range_assertions:
+	$(PIN) tests/cases/range_assertions_bad.py --plain --threads $(THREADS) --out $(CHECKS)/range_assertions
+
+range_assertions_bad:
+	$(PIN) tests/cases/range_assertions_bad.py --threads $(THREADS) --out $(CHECKS)/range_assertions_bad
