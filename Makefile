@@ -14,7 +14,8 @@ NETLIST := $(BUILD)/synth.v
 PLACED_DEF := $(BUILD)/scan_stitch/scan_stitch.def
 
 .PHONY: all signoff synth floorplan pdn scan_swap global_place scan_stitch place picture early floorplan_check floorplan_check_bad clean
-.PHONY: cts global_route detailed_route route eco final power_sources gds views routed_picture congestion_picture clock_check clock_check_bad
+.PHONY: cts global_route detailed_route route eco final power_sources gds views routed_picture congestion_picture clock_check clock_check_bad \
+	hold_buffers hold_buffers_bad unit_size unit_size_bad
 all: views routed_picture clock_check
 
 # STAGES
@@ -188,6 +189,39 @@ clock_check_bad: cts
 	        echo "clock_check refused the early SRAM clock, as it must"; \
 	    else echo "clock_check passed an SRAM clocked from the port or could not run (exit $$status)"; exit 1; fi
 
+# The ECO's hold buffers, each classed by the worst hold path through it at FF.
+hold_buffers_cmd = DB=$(1) BEFORE_DEF=$(BUILD)/detailed_route/detailed_route.def SPEF=$(BUILD)/final/final.spef \
+	SDC=$(FUNC_SDC) REPORT=$(2) $(call layout_cmd,checks/hold_buffers.tcl)
+
+hold_buffers: final
+	$(call hold_buffers_cmd,$(BUILD)/final/final.odb,$(BUILD)/final/hold_buffers.txt); status=$$?; \
+	    cat $(BUILD)/final/hold_buffers.txt; exit $$status
+
+# The check must refuse the tree stage's database, which holds none of the ECO's buffers.
+hold_buffers_bad: final
+	@mkdir -p $(BUILD)/checks
+	@$(call hold_buffers_cmd,$(BUILD)/cts/cts.odb,$(BUILD)/checks/hold_buffers_cts.txt) > /dev/null 2>&1; status=$$?; \
+	    cat $(BUILD)/checks/hold_buffers_cts.txt; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL no hold buffers found" $(BUILD)/checks/hold_buffers_cts.txt; then \
+	        echo "hold_buffers refused a database from before the ECO, as it must"; \
+	    else echo "hold_buffers passed a database without the ECO's buffers or could not run (exit $$status)"; exit 1; fi
+
+# Cells and registers by unit in the final netlist, checked against its DEF.
+SIZE_SPLIT := --split u_reference_builder.u_angular_predictor --split u_unit_scheduler.u_hadamard_cost \
+	--split u_unit_scheduler.u_transform_link
+unit_size: final
+	checks/unit_size $(SIZE_SPLIT) --def $(BUILD)/final/final.def $(BUILD)/final/final.v > $(BUILD)/final/unit_size.txt; \
+	    status=$$?; cat $(BUILD)/final/unit_size.txt; exit $$status
+
+# The check must refuse a netlist with an instance connected by position.
+unit_size_bad:
+	@mkdir -p $(BUILD)/checks
+	@checks/unit_size tests/cases/unit_size_bad.v > $(BUILD)/checks/unit_size_bad.txt 2>&1; status=$$?; \
+	    cat $(BUILD)/checks/unit_size_bad.txt; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL unit_size" $(BUILD)/checks/unit_size_bad.txt; then \
+	        echo "unit_size refused the netlist connected by position, as it must"; \
+	    else echo "unit_size passed a netlist it cannot read or could not run (exit $$status)"; exit 1; fi
+
 early: place
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is not there yet"; exit 1; }
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
@@ -198,7 +232,7 @@ early: place
 SIGNOFF_CORES ?= 4
 signoff: views routed_picture clock_check
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(RECORD); command=$$?; \
-	    $(MAKE) checks checks_bad floorplan_check bus_report; own=$$?; \
+	    $(MAKE) checks checks_bad floorplan_check floorplan_check_bad bus_report hold_buffers unit_size; own=$$?; \
 	    test $$command -eq 0 -a $$own -eq 0
 
 clean:

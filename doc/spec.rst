@@ -542,6 +542,98 @@ The fixed internal contracts between them:
   ``pass_done`` (sao_statistics to scheduler) follows the CTU's last dbk and
   ent acceptance. A store half is free again from then.
 
+Size
+----
+
+The block was first estimated at about 77,000 cells, or about 84,000 summed
+over the units, with about 20,000 registers. The frozen RTL synthesizes to
+145,025 cells, 35,030 of them flops (run 13, the netlist that fixed the
+outline). The routed netlist of run 35, the layout with 30 scan chains, holds
+171,446 cells with the same 35,030 flops. Nothing was padded or cut to move
+either count. Every cell comes from the RTL as specified here or from the
+layout's own steps (clock tree, hold, repair and port buffers).
+
+We count cells by unit with checks/unit_size. Synthesis flattens the design,
+and only registers, clock gates, tie cells and macros keep their hierarchical
+names. Every other synthesis cell is counted in the unit of the nearest
+register, clock gate or macro that it drives, or, for the few that drive
+output ports alone, of the nearest one that feeds it. Logic between two units
+is therefore counted with the unit that receives it. The predictor is an
+instance inside reference_builder, and hadamard_cost and transform_link sit
+inside unit_scheduler, so these three have rows of their own and the rows of
+their parents hold the rest. Cells that the layout adds carry no unit and are
+counted by kind. Unit figures include the 342 clock gates and the 31 macros,
+and the mode register file wrapper is counted with the inputs. The QN
+inverters column counts inverters driven directly by a flop's QN, in the unit
+whose logic they drive.
+
+=========================================  ========  =======  ======  ============  =======
+unit                                       estimate  cells    flops   QN inverters  cells
+                                                     run 13           run 13        run 35
+=========================================  ========  =======  ======  ============  =======
+sao_statistics                             21,000    33,835   7,926   5,203         33,109
+angular_predictor                          18,000    25,426   2,499   1,983         24,689
+hadamard_cost                              11,000    20,493   2,915   1,635         18,534
+reference_builder, the rest                9,000     20,282   7,950   934           20,264
+transform_link                             5,000     17,673   6,038   5,806         17,174
+sao_decision                               5,000     8,270    2,491   1,359         7,999
+src_input, mode_input, source_store        3,000     5,008    778     622           4,791
+recon_store_access, row_buffer_access      4,000     4,704    1,125   333           4,452
+output_stage                               1,000     4,069    1,784   1,472         4,030
+mode_mapper                                2,500     2,607    760     693           2,589
+unit_scheduler, the rest                   2,000     1,678    436     211           1,747
+ahb_registers                              2,500     977      326     224           938
+reset synchroniser                                   3        2       1             3
+clock tree buffers                                   0        0       0             2,322
+hold buffers                                         0        0       0             9,479
+repair buffers and inverters                         0        0       0             16,548
+repair, remapped logic                               0        0       0             1,858
+port and scan port buffers                           0        0       0             920
+total                                      84,000    145,025  35,030  20,476        171,446
+=========================================  ========  =======  ======  ============  =======
+
+Run 35 is built from the RTL with its two changes after the freeze (the
+unsigned cost type of the SAO decision and 30 scan ports in place of 17),
+which leave the 35,030 flops as they were. Its unit rows hold 140,319 cells.
+They differ from run 13's by the synthesis of the changed RTL and by the
+layout's repair, which resizes, removes and remaps synthesis cells.
+
+The excess over the estimate has two causes. The first is the register
+count, 35,030 flops against about 20,000. Every register is a scan flop
+SDFHx1, which has only a QN output, and synthesis keeps every register with its
+polarity so that the RTL check can pair each flop. In run 13, 20,476 flops
+drive an inverter of their own. Flops and these inverters make up 55,506
+cells, 38% of the netlist. The remaining logic, 89,146 cells without the
+clock gates and macros, alone is above the 84,000 that the unit estimates
+gave with their registers included.
+
+The second cause is the units that grew most:
+
+* transform_link, 3.5 times its estimate. It holds the predictions of the
+  four 8x8 candidates of a unit and those of a luma unit's chroma until their
+  reconstructed residuals return. Its 6,038 flops and their 5,806 inverters
+  are two thirds of its cells.
+* sao_statistics, 12,835 cells over its estimate. Its line registers and
+  accumulators hold 7,926 flops, which with their inverters make 13,129 of
+  its cells.
+* reference_builder without the predictor, 2.3 times its estimate. The
+  neighbor, corner and line registers of the three components hold 7,950
+  flops behind 258 clock gates.
+* hadamard_cost, 1.9 times its estimate. Flops and their inverters are only
+  4,550 of its cells, so its growth is in logic rather than registers.
+* output_stage, 4.1 times its estimate, with 1,784 flops in its stream and
+  unit-word buffers.
+
+The layout adds 31,127 cells of its own in run 35, most of them hold buffers
+(9,479) and repair buffers and inverters (16,548).
+
+LANES is 16. A 7,680 x 4,320 picture holds 120 x 68 CTUs, the last row short,
+so 60 pictures a second are 489,600 CTUs, which leaves at most 3,002 cycles a
+CTU at 1.47 GHz. The 2,646 cycles of the Throughput section fit at 16 lanes.
+At 8 lanes a CTU takes about twice as long, which is 30 pictures a second.
+The parts that scale with the lane count are about 25,000 to 30,000 cells
+(record "Trial netlist"), so 8 lanes would still leave about 115,000 cells.
+
 Floorplan
 ---------
 
