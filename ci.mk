@@ -36,8 +36,9 @@ refusal = $(1) > $(2); status=$$?; cat $(2); \
 	if [ $$status -eq 1 ] && grep -q '^$(3)' $(2); then echo "refused the bad input, as it must"; \
 	else echo "passed the bad input or could not run (exit $$status)"; exit 1; fi
 
-checks: four_state scan_shift slvt_share utilization
-checks_bad: four_state_bad scan_shift_bad slvt_share_bad utilization_bad
+checks: four_state scan_shift slvt_share utilization range_assertions hold_buffers unit_size
+checks_bad: four_state_bad scan_shift_bad slvt_share_bad utilization_bad range_assertions_bad hold_buffers_bad \
+	unit_size_bad
 
 four_state: synth
 	@status=0; \
@@ -151,7 +152,7 @@ bus_report_bad_wire: final
 # when every assertion fires on its copy.
 .PHONY: range_assertions range_assertions_bad
 range_assertions:
-	$(PIN) tests/cases/range_assertions_bad.py --plain --threads $(THREADS) --out $(CHECKS)/range_assertions
+	$(PIN) checks/range_assertions --plain --threads $(THREADS) --out $(CHECKS)/range_assertions
 
 range_assertions_bad:
-	$(PIN) tests/cases/range_assertions_bad.py --threads $(THREADS) --out $(CHECKS)/range_assertions_bad
+	$(PIN) checks/range_assertions --threads $(THREADS) --out $(CHECKS)/range_assertions_bad

@@ -57,7 +57,6 @@
     "top": "intra_sao_tb",
     "files": [
       "tb/ahb_master.sv",
-      "tb/range_assertions.sv",
       "tb/xfm_neighbor.sv",
       "tb/intra_sao_tb.sv"
     ],
