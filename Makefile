@@ -14,9 +14,9 @@ NETLIST := $(BUILD)/synth.v
 PLACED_DEF := $(BUILD)/scan_stitch/scan_stitch.def
 
 .PHONY: all signoff synth floorplan pdn scan_swap global_place scan_stitch place picture early floorplan_check floorplan_check_bad clean
-.PHONY: cts global_route detailed_route route eco final power_sources gds views routed_picture congestion_picture clock_check clock_check_bad \
+.PHONY: cts global_route detailed_route route eco final power_sources gds views routed_picture congestion_picture unit_picture clock_check clock_check_bad \
 	hold_buffers hold_buffers_bad unit_size unit_size_bad
-all: views routed_picture clock_check
+all: views routed_picture unit_picture congestion_picture clock_check
 
 # STAGES
 # A stage runs again only when the content of its inputs or the tools' versions change: the
@@ -148,6 +148,13 @@ congestion_picture: global_route
 	    QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route/global_route.def IMAGE=$(BUILD)/pictures/congestion.png \
 	        PICTURE_WIDTH=1200 $(PIN) openroad -gui -threads $(THREADS) -no_init -no_splash flow/congestion.tcl)
 
+# Cells coloured by unit, macros and pin groups named, from the final layout. A script error
+# leaves the gui waiting, so the run is bounded.
+unit_picture: final
+	$(call stage,pictures/units,$(FINAL_DEF) $(SETTINGS) flow/unit_picture.tcl,\
+	    QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(BUILD)/pictures/units.png PICTURE_WIDTH=1600 \
+	        timeout 600 $(PIN) openroad -gui -threads $(THREADS) -no_init -no_splash flow/unit_picture.tcl)
+
 # CHECKS
 floorplan_check: place
 	checks/floorplan_check --settings $(SETTINGS) --start $(BUILD)/scan_swap/scan_swap.def --placed $(PLACED_DEF)
@@ -230,7 +237,7 @@ early: place
 # Every stage to GDS and the views, the sign-off command on the result, then the own checks.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 4
-signoff: views routed_picture clock_check
+signoff: views routed_picture unit_picture congestion_picture clock_check
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(RECORD); command=$$?; \
 	    $(MAKE) checks checks_bad floorplan_check floorplan_check_bad bus_report hold_buffers unit_size; own=$$?; \
 	    test $$command -eq 0 -a $$own -eq 0

@@ -153,6 +153,96 @@ foreach {buffer pin_name feeds} $sram_buffers {
     puts [format "CLOCK %s on %s, at most %+.1f ps from the registers' mean" $pin_name [$feed getName] [worst_offset $pin_name $means]]
 }
 
+# PORT REGISTERS
+# Port budgets hang on the clock's mean arrival, and sign-off holds the registers at the ports
+# within 5% of the period of it. The tree builder left a few groups deep in their branch (the
+# source input's head registers 49 ps late in run 36), so each port register further than
+# port_clock_offset from the mean moves to the nearby leaf of its own root, never across a
+# clock gate, whose registers arrive nearest the mean. A leaf takes few newcomers: in run 37
+# twenty of them on one leaf made it 40 ps late.
+proc clock_root {net} {
+    while 1 {
+        set driver [buffer_driver $net]
+        if {$driver eq ""} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc leaf_arrival {net} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"]
+        if {$pin eq ""} continue
+        lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    if {![llength $times]} { return "" }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set port_instances {}
+with_output_to_variable text {
+    report_checks -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end
+}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)/\S+ \(} $line -> instance]} { dict set port_instances $instance 1 }
+}
+with_output_to_variable text {
+    report_checks -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format json
+}
+foreach {match instance} [regexp -all -inline {"startpoint": "([^"]+)/[^/"]+"} $text] { dict set port_instances $instance 1 }
+
+set means [register_means]
+set mean [expr {([lindex $means 0] + [lindex $means 1]) / 2.0}]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_cache {}
+set added {}
+set moved 0
+set stuck 0
+foreach name [dict keys $port_instances] {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} { error "port register $name is not in the design" }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set pin [get_pins "$name/CLK"]
+    set offset [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 - $mean}]
+    if {abs($offset) <= $port_clock_offset} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set root [clock_root $leaf]
+    if {![dict exists $leaf_cache [$root getName]]} {
+        set leaves {}
+        foreach net [tree_leaves $root] {
+            set driver [buffer_driver $net]
+            if {$driver eq ""} continue
+            set arrival [leaf_arrival $net]
+            if {$arrival eq ""} continue
+            lappend leaves [list $net {*}[$driver getLocation] [expr {$arrival - $mean}]]
+        }
+        dict set leaf_cache [$root getName] $leaves
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach candidate [dict get $leaf_cache [$root getName]] {
+        lassign $candidate net leaf_x leaf_y leaf_offset
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $port_leaf_reach * $dbu} continue
+        if {[dict exists $added $net] && [dict get $added $net] >= $port_leaf_room} continue
+        if {$best eq "" || abs($leaf_offset) < abs($best_offset)} { set best $net; set best_offset $leaf_offset }
+    }
+    if {$best eq "" || abs($best_offset) >= abs($offset) - 3.0} {
+        incr stuck
+        puts [format "CLOCK port register %s stays at %+.1f ps: no nearer leaf" $name $offset]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr added $best
+    incr moved
+    puts [format "CLOCK port register %s from %+.1f ps to the leaf %s at %+.1f ps" $name $offset [$best getName] $best_offset]
+}
+puts "CLOCK $moved port registers changed leaf, $stuck kept theirs"
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The port budgets now follow the trees' mean arrival, so the constraints are read again.
 set ::clock_tree_built 1

@@ -128,6 +128,9 @@ set clock_wire_layer M5                 ;# the platform's clock estimate, 51 ohm
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# one for each SRAM, whose clock pin may lie 40 um from free rows
 set sram_feed_levels 3                  ;# tree levels that an SRAM's buffer may be fed from
 set clock_max_skew 30                   ;# ps; port registers must stay within 5% of the period
+set port_clock_offset 10                ;# ps from the mean arrival beyond which a port register changes leaf
+set port_leaf_reach 60                   ;# um from a port register to the leaf buffers it may move to
+set port_leaf_room 2                     ;# port registers that one leaf may take in
 set crowded_square 5.0                  ;# um
 set crowded_fill 0.75                   ;# cell area share above which a square's cells are padded
 set hold_margin 10                      ;# ps; flat timing at the chip reads hold a few ps worse
