@@ -70,10 +70,11 @@ scan_shift_bad: $(STITCHED_NETLIST)
 	@$(call refusal,$(PIN) tools/scan_shift_sim --threads $(THREADS) $(CHECKS)/scan_shift_bad/cut_chain.v \
 	    --out $(CHECKS)/scan_shift_bad,$(CHECKS)/scan_shift_bad/result.txt,FAIL scan_shift cut_chain.v: 1 of 30 chains)
 
-slvt_share: synth place
+slvt_share: synth place final
 	@status=0; \
 	checks/slvt_share $(NETLIST) || status=1; \
 	checks/slvt_share $(PLACED_DEF) || status=1; \
+	checks/slvt_share $(FINAL_DEF) || status=1; \
 	exit $$status
 
 slvt_share_bad:
