@@ -42,6 +42,17 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 30    sign-off slack on run 29     b60950d              +3.2      0           +4.8      n/a       n/a    n/a         n/a
 31    sign-off drc on run 29       b60950d              n/a       n/a         n/a       n/a       0      n/a         n/a
 32    sign-off checks on run 29    b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+33    ECO, flow built again        b60950d              +0.2      0           +5.8      0         0      175,584     27,258
+34    sign-off checks on run 33    b60950d              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+35    ECO, 30 scan chains          6d7bee0              -14.7     -1.600      +1.6      0         0      177,386     27,434
+36    ECO, chains end by the pins  6d7bee0              -1.2      -0.008      +9.4      n/a       n/a    n/a         n/a
+37    sign-off slack, clocks, r36  6d7bee0              +1.4      0           +8.8      n/a       n/a    n/a         n/a
+38    sign-off design and bench    6d7bee0              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+39    ECO, port registers moved    6d7bee0              -9.7      -0.275      +7.3      n/a       n/a    n/a         n/a
+40    tree [3], repair whole       6d7bee0              -36.9     -3.438      +1.9      n/a       n/a    n/a         n/a
+41    ECO, two moves a leaf        6d7bee0              -1.9      -0.010      +8.9      n/a       n/a    n/a         n/a
+42    ECO, moves over 10 ps        6d7bee0              -1.1      -0.008      +8.1      0         0      175,737     27,308
+43    whole sign-off on run 42     6d7bee0              +2.3      0           +7.5      n/a       0      n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -83,3 +94,10 @@ with run 26's figures; runs 30 to 32 are the sign-off command's checks run
 alone on it (slack and electrical; drc; equivalence, LVS, routing, antenna,
 clocks, constraints, crossings, IR, parasitics and corners), in the same
 record.
+
+[3] After the tree stage, where run 40 was judged; its change was taken back.
+
+Runs 33 to 43 are in the record "Thirty scan chains and the port clocks".
+Run 33 is the flow built again from commit 384d067 with run 29's figures;
+from run 35 on the layouts have 30 scan chains. Runs 36 and 39 to 41 left
+no cell count, because the next run's build replaced them.
