@@ -158,8 +158,10 @@ foreach {buffer pin_name feeds} $sram_buffers {
 # within 5% of the period of it. The tree builder left a few groups deep in their branch (the
 # source input's head registers 49 ps late in run 36), so each port register further than
 # port_clock_offset from the mean moves to the nearby leaf of its own root, never across a
-# clock gate, whose registers arrive nearest the mean. A leaf takes few newcomers: in run 37
-# twenty of them on one leaf made it 40 ps late.
+# clock gate, whose registers arrive nearest the mean. A leaf takes few newcomers: in run 39
+# twenty of them on one leaf made it 40 ps late. Newcomers up to 60 um from a small leaf buffer
+# broke the clock slew limit (62 ps at TT in run 43), and a buffer of their own beside them,
+# fed like the leaf's, made them late again (+42 ps in run 44).
 proc clock_root {net} {
     while 1 {
         set driver [buffer_driver $net]
@@ -197,6 +199,7 @@ set mean [expr {([lindex $means 0] + [lindex $means 1]) / 2.0}]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_cache {}
 set added {}
+set newcomers {}
 set moved 0
 set stuck 0
 foreach name [dict keys $port_instances] {
@@ -234,13 +237,30 @@ foreach name [dict keys $port_instances] {
         puts [format "CLOCK port register %s stays at %+.1f ps: no nearer leaf" $name $offset]
         continue
     }
-    $clock_pin disconnect
-    $clock_pin connect $best
     dict incr added $best
+    dict lappend newcomers $best $clock_pin
     incr moved
     puts [format "CLOCK port register %s from %+.1f ps to the leaf %s at %+.1f ps" $name $offset [$best getName] $best_offset]
 }
-puts "CLOCK $moved port registers changed leaf, $stuck kept theirs"
+# A newcomer far from its leaf's buffer makes a long wire, which a larger buffer drives.
+set resized 0
+dict for {leaf pins} $newcomers {
+    set driver [buffer_driver $leaf]
+    lassign [$driver getLocation] leaf_x leaf_y
+    set farthest 0
+    foreach clock_pin $pins {
+        lassign [[$clock_pin getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $leaf_x) + abs($y - $leaf_y))}]
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+    }
+    if {$farthest > $port_leaf_near * $dbu && [regexp {^BUFx(\d+)[a-z]*_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> drive flavor]
+        && $drive < $port_leaf_drive} {
+        $driver swapMaster [$db findMaster BUFx${port_leaf_drive}f_$flavor]
+        incr resized
+    }
+}
+puts "CLOCK $moved port registers changed leaf, $resized leaf buffers made larger; $stuck kept theirs"
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -131,6 +131,8 @@ set clock_max_skew 30                   ;# ps; port registers must stay within 5
 set port_clock_offset 10                ;# ps from the mean arrival beyond which a port register changes leaf
 set port_leaf_reach 60                   ;# um from a port register to the leaf buffers it may move to
 set port_leaf_room 2                     ;# port registers that one leaf may take in
+set port_leaf_near 30                    ;# um; a leaf with a newcomer further away gets a larger buffer
+set port_leaf_drive 12                   ;# drive of that buffer, BUFx12f
 set crowded_square 5.0                  ;# um
 set crowded_fill 0.75                   ;# cell area share above which a square's cells are padded
 set hold_margin 10                      ;# ps; flat timing at the chip reads hold a few ps worse

@@ -187,12 +187,16 @@ synthesized cells               143,168
 
 The port skew is closed (31.0 ps at SS), but two of the moved registers now
 have a slow clock edge: the leaf they joined lay up to 60 um away, and its
-buffer drove the long wire to them. Those that choose one leaf now get a
-buffer of their own beside them, fed from the net that feeds the leaf's
-buffer, as the SRAMs are clocked, and a leaf takes up to four. That is run
-44, judged by the whole run 45.
+buffer drove the long wire to them. Run 44 gave the registers that chose
+one leaf a buffer of their own beside them, fed from the net that feeds the
+leaf's buffer, as the SRAMs are clocked, up to four a leaf. The long wire
+then lay ahead of that buffer, and four registers spread over the north edge
+came out at +42.0 ps at SS by the own clock check (setup 0.0 ps, 2,458 ECO
+hold buffers), so that change was taken back. In run 45 the registers join
+the leaf's own net again, two at most, and a leaf buffer with a newcomer
+over 30 um away becomes a BUFx12f of its threshold voltage.
 
-RUN45_PLACEHOLDER
+RUN46_PLACEHOLDER
 
 Violations by class
 -------------------
