@@ -85,15 +85,19 @@ stage now moves every port register further than 10 ps from the mean arrival
 to a leaf of its own root (never across a clock gate) within 60 um whose
 registers arrive nearest the mean, with at most two newcomers a leaf.
 
-=====  ==========================================  ===============================  =========
-run    tree stage                                   port registers at SS (own check)  setup after ECO
-=====  ==========================================  ===============================  =========
-36     no move                                      about +49 ps (sign-off 48.7)      -1.2 ps
-39     over 15 ps, within 30 um, no room limit      -6.6 to +39.6 ps                  -9.7 ps
-40     as 39, repair without its last gasp          -6.6 to +39.6 ps                  n/a
-41     over 15 ps, within 30 um, two a leaf         -6.4 to +43.2 ps                  -1.9 ps
-42     over 10 ps, within 60 um, two a leaf         -7.1 to +31.9 ps                  -1.1 ps
-=====  ==========================================  ===============================  =========
+=====  ========================================  ==============================  ===============
+run    tree stage                                port registers at SS            setup after ECO
+=====  ========================================  ==============================  ===============
+36     no move                                   about +49 ps (sign-off 48.7)    -1.2 ps
+39     over 15 ps, within 30 um, no room limit   -6.6 to +39.6 ps                -9.7 ps
+40     as 39, repair without its last gasp       -6.6 to +39.6 ps                n/a
+41     over 15 ps, within 30 um, two a leaf      -6.4 to +43.2 ps                -1.9 ps
+42     over 10 ps, within 60 um, two a leaf      -7.1 to +31.9 ps                -1.1 ps
+44     as 42, a buffer of their own              up to +42.0 ps                  0.0 ps
+45     as 42, far leaves get a BUFx12f           -9.3 to +27.0 ps                -9.4 ps
+=====  ========================================  ==============================  ===============
+
+Port register figures are the own clock check's, after the tree stage.
 
 In run 39 twenty registers went to one leaf, which then arrived 40 ps late;
 the room limit followed. Run 40 tested whether the repair's last step, which
@@ -196,7 +200,57 @@ hold buffers), so that change was taken back. In run 45 the registers join
 the leaf's own net again, two at most, and a leaf buffer with a newcomer
 over 30 um away becomes a BUFx12f of its threshold voltage.
 
-RUN46_PLACEHOLDER
+The whole sign-off run 46
+-------------------------
+
+Run 46 is ``signoff run signoff/intra_sao.toml -j 10 --record`` on run 45's
+layout, from commit abe4747. Its lines::
+
+    PASS  lock, size, bench, structure, placement, design, coverage, crossings,
+          equiv, gatesim (24 of 24), mutants, grid, lvs, electrical, parasitics,
+          corners, macros, power, drc (3 of 3), rtl, ir, exceptions,
+          constrained, clocks (16 of 16), sdc (21 of 21), routing (6 of 6), goals
+    N/A   frozen, rebuilt, antenna, levels, faults, record
+    FAIL  slack        35 of 36 items passed, 1305 s
+            fail setup/func/SS: -0.002426 ns (at least 0),
+            u_unit_scheduler.u_transform_link.held_pred[20]$_DFF_P_/QN to
+            u_unit_scheduler.u_transform_link.recon_data[26]$_DFF_P_/D;
+            18 of 72335 endpoints miss, by 0.02948 ns in all
+    SIGNOFF FAIL intra_sao (not signed off): 27 passed; failed: slack
+
+==============================  ==================  ==================
+figure                          run 43              run 46
+==============================  ==================  ==================
+setup at SS, func               +2.3 ps             -2.4 ps (18 ends)
+hold at FF                      +7.5 ps             +8.1 ps
+port skew at SS, clk            31.0 ps             29.7 ps (of 34)
+clock slew at TT                62.1 ps (2 pins)    39.0 ps (of 60)
+IR drop, VDD and VSS            2.42%, 2.28%        2.42%, 2.28%
+power                           216.1 mW            216.5 mW
+verdict                         FAIL (clocks)       FAIL (slack)
+==============================  ==================  ==================
+
+Run 46 closed the clocks check: the port skew is 29.7 ps at SS and the
+largest clock slew 39.0 ps at TT. runs/signoff.csv holds run 46's figures.
+
+The setup miss is the path that the flow read at -9.4 ps. It runs through
+nine full adders (FAx1, already SLVT) of the transform link's reconstruction
+sum, and its launch and capture lie under two clock gates whose subtrees
+arrive 50 ps apart: held_pred's leaf at 349 ps behind u_rec_gate, and
+recon_data's at 299 ps behind u_recon_gate. Run 43, on run 42's tree, met
+the same family of paths by +2.3 ps, so the two trees differ here. The
+fix that the path points to is in the tree: balancing the gated subtrees of
+the transform link, which is also where the skew behind most hold buffers
+lies (see above). It was not tried: there was no time for another whole run.
+
+On run 45 the project's own checks pass: four-state, scan shift through all
+30 chains, SLVT share (20.1%, 11.7% and 14.9% of the synthesized, placed and
+final cells), utilization, the floorplan check (every item), the bus report,
+the clock check (port registers -9.3 to +27.0 ps at SS), the range
+assertions, hold buffers (2,822 from the ECO, 2,352 of them on scan inputs)
+and cells by unit; each bad input is refused.
+
+
 
 Violations by class
 -------------------
@@ -209,7 +263,12 @@ scan length     16 clk chains of 2,178 flops                  29 clk chains and 
 setup           scan outputs timed from far chain ends        chains end beside the test pins                37
 gatesim         neighbour model read power-up state           it waits for the core's first reset            43
 port skew       deep tree leaves under the source input       port registers move to nearby leaves           43
+clock slew      moved registers 60 um from a small leaf       such leaves get a BUFx12f                      46
 bench design    checkers bound inside the design              they run beside the sign-off bench             43
+setup           50 ps between two gated subtrees on a carry   not tried                                      open
+                chain of the transform link
 ==============  ============================================  ============================================  ======
 
-Not done in these runs: the hold buffers were accounted for, not reduced.
+Not done in these runs: the setup miss of run 46 (-2.4 ps) stays open and
+is listed in signoff/pending; the hold buffers were accounted for, not
+reduced.

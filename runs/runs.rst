@@ -53,6 +53,9 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 41    ECO, two moves a leaf        6d7bee0              -1.9      -0.010      +8.9      n/a       n/a    n/a         n/a
 42    ECO, moves over 10 ps        6d7bee0              -1.1      -0.008      +8.1      0         0      175,737     27,308
 43    whole sign-off on run 42     6d7bee0              +2.3      0           +7.5      n/a       0      n/a         n/a
+44    ECO, port leaf buffers       6d7bee0              0.0       0           +8.0      n/a       n/a    n/a         n/a
+45    ECO, larger leaf buffers     6d7bee0              -9.4      -0.147      +6.0      0         0      175,635     27,301
+46    whole sign-off on run 45     6d7bee0              -2.4      -0.029      +8.1      n/a       0      n/a         n/a
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -97,7 +100,7 @@ record.
 
 [3] After the tree stage, where run 40 was judged; its change was taken back.
 
-Runs 33 to 43 are in the record "Thirty scan chains and the port clocks".
+Runs 33 to 46 are in the record "Thirty scan chains and the port clocks".
 Run 33 is the flow built again from commit 384d067 with run 29's figures;
-from run 35 on the layouts have 30 scan chains. Runs 36 and 39 to 41 left
+from run 35 on the layouts have 30 scan chains. Runs 36, 39 to 41 and 44 left
 no cell count, because the next run's build replaced them.
