@@ -104,7 +104,7 @@ Review of the plan
        reset, and the first address phase after release is taken (intra_sao
        specification, Clocks and resets).
      - ``ahb_reset``: hresetn alone in mid-traffic, with a write and a read in
-       the first cycle after release.
+       the first cycle after release. Assertion ``ahb_reset`` on every run.
    * - DR-7
      - After rst_n alone the core went back to its default configuration while
        the AHB registers still read the programmed values, so the next CTU ran
@@ -117,6 +117,8 @@ Review of the plan
        (intra_sao specification, Registers and Clocks and resets).
      - ``core_reset``: rst_n alone mid-picture, then a picture compared with
        the model. ``ahb_reset``: status read back after hresetn alone.
+       Assertions ``configuration``, ``status`` and ``ready_after_config`` on
+       every run.
    * - DR-8
      - One CTU boundary started both the prediction of CTU k+1 and the offset
        pass of CTU k, and both took the configuration there. CTU k's decision
@@ -129,6 +131,7 @@ Review of the plan
        specification, Configuration record).
      - ``config``: lambda, mode cost and the SAO enables changed between CTUs,
        and the picture size written mid-picture, compared with the model.
+       Assertion ``configuration``.
    * - DR-9
      - When CTU k+1 began with a 32x32 unit, its below-left references reached
        CTU k's last unit (rows 56 to 63), which the planned overlap of the two
@@ -221,7 +224,9 @@ Review of the specification
        pass waits a cycle, which its slack allows (intra_sao specification,
        Memories).
      - ``banks13`` and ``banks14``, which put the same banks in conflict at 13
-       and 14 columns in about half the simulation time.
+       and 14 columns in about half the simulation time, and ``narrow`` and
+       ``config`` at one column. Assertions ``row_buffer_bank`` and
+       ``row_buffer_wait``.
    * - R2-6
      - In a picture two CTUs wide, CTU (0, y+1) would take its above-right
        references from the row buffer before the offset pass of CTU (1, y)
@@ -231,3 +236,74 @@ Review of the specification
        reference builder saves before the prefetch overwrites its registers
        (intra_sao specification, Memories).
      - ``narrow``, whose second picture is two CTUs wide.
+
+Interface rules
+---------------
+
+Each rule of the intra_sao interface note, sections Resets at the ports and
+Requests that meet, is covered by these testbench runs and assertions. The
+assertions are bound into the RTL beside the sign-off testbench
+(tb/range/interface_rules.sv) and run on all twelve testbench runs by
+checks/range_assertions. Each fails on a copy of the RTL broken for it, which
+the same script writes and runs. An assertion's name is the word after
+``INTERFACE`` in its message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - rule
+     - testbench runs
+     - assertion
+     - broken copy that it fails on
+   * - rst_n alone: valids and readies low, returned beats unused
+     - ``core_reset``, with a held offset pass and a unit in flight
+     - ``core_reset``
+     - dbk_valid without its reset
+   * - rst_n alone: readies low until the configuration lands
+     - every run, at its first reset; ``core_reset``
+     - ``ready_after_config``
+     - the landed flag set in reset
+   * - hresetn alone: OKAY, ready, no write while asserted
+     - every run, at its first reset; ``ahb_reset``
+     - ``ahb_reset``
+     - HREADYOUT low in reset
+   * - hresetn alone: the first address phase after release
+     - ``ahb_reset``
+     - none (the testbench checks both transfers)
+     -
+   * - configuration reaches the core within 24 core cycles, also after
+       either reset
+     - ``config``, ``core_reset``, ``ahb_reset``
+     - ``configuration``
+     - a single configuration transfer
+   * - status copy within 24 core cycles
+     - ``errors``, ``core_reset``, ``ahb_reset``
+     - ``status``
+     - a single status transfer
+   * - an event wins over a clear in the same cycle
+     - ``errors`` (events and clears, never in one cycle)
+     - ``sticky_status`` (every event sets its bit)
+     - a clear in every cycle that wins over events
+   * - store halves: one port a half in a cycle
+     - every run; ``stalls`` fills both halves
+     - ``store_half``
+     - the source half taken while busy; every recon write in half 0
+   * - row-buffer bank shared by prefetch and offset pass
+     - ``banks13``, ``banks14``, ``narrow``, ``config``
+     - ``row_buffer_bank``, ``row_buffer_wait``
+     - no arbitration; bank 0 refused to the offset pass
+   * - merge-up entry read before it is written
+     - ``rows``, ``mixed`` (merge up compared with the model)
+     - ``merge_entry``
+     - no read at the pass start
+   * - mode words written once and read once
+     - every run; ``stalls`` with gaps on the mode port
+     - ``mode_slot``
+     - five slots for four
+   * - stalled dbk or ent port during the next CTU
+     - ``stalls`` (600-cycle holds on each sink), ``rows`` (dbk held
+       until the entropy words end), ``core_reset``. No run yet holds a
+       pass long enough for the next CTU's pass to wait behind it.
+     - ``stream_order``
+     - the last dbk beat offered again

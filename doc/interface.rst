@@ -154,15 +154,12 @@ Access rules:
   or HEIGHT32 outside its range gets the two-cycle ERROR response and changes
   nothing. Reads of bits not listed return 0, and writes to them are ignored.
 * IDLE and BUSY transfers get a zero-wait OKAY response.
-* STATUS is kept in the core clock domain. A write of 1 to a sticky bit sends
-  a clear to the core. When a clear and a new event of the same bit meet in
-  one core cycle, the event wins and the bit stays set. A read returns the
-  core's value as of the latest status transfer, at most about 16 core
-  cycles old.
-* A write to a configuration register reaches the core with the next
-  configuration transfer. The core uses it from the next CTU start (picture
-  size from the next picture start). Two writes that meet before a transfer
-  leave the later value.
+* STATUS, CTU_COUNT and BAD_TAG are kept in the core clock domain and read
+  from a copy on the AHB side. A write of 1 to a sticky bit of STATUS sends a
+  clear to the core. Only rst_n clears BAD_TAG.
+* A write to a configuration register reaches the core with a configuration
+  transfer, and the core uses it from its next CTU start (the picture size
+  from the next picture start). Section Requests that meet gives the timing.
 
 Valid and ready
 ---------------
@@ -176,28 +173,8 @@ ready are both high.
   beat transfers. The block keeps this rule on dbk_* and ent_* and expects it
   on src_* and mode_*.
 * Ready can rise and fall in any cycle, whether or not valid is high.
-* No port takes a transfer while the logic behind it is in reset. The core's
-  reset follows the rst_n pin through the two-flop synchroniser, so it starts
-  and ends two to three clk cycles after the pin changes. While it is
-  asserted, src_ready, mode_ready, dbk_valid, ent_valid and xfm_res_valid are
-  low, and beats on xfm_rec_* are ignored. Beats accepted between the pin's
-  fall and the core's reset are lost with the rest of the core's state. A beat
-  that was waiting on dbk_* or ent_* is dropped, which is the only case in
-  which the block lowers a valid without a transfer.
-* Before the core's first reset has acted, every clk output carries the
-  registers' power-up state, so a neighbour ignores the streams and the
-  transform link until then (the bench's neighbour model does so from the
-  fourth clk edge with rst_n low).
-* After rst_n, src_ready and mode_ready stay low until the first
-  configuration transfer has landed in the core. That landing also sets
-  CONFIG_LANDED, which the AHB side reads after the following status
-  transfer, so both readies have been released by the time a master sees
-  the bit set.
-* While hresetn is asserted the slave takes no address phase and drives
-  ahb_hreadyout high and ahb_hresp low. It takes an address phase in the
-  first hclk cycle after release.
-* Asserting rst_n alone does not disturb the AHB ports, and asserting
-  hresetn alone does not disturb the streams or the transform link.
+* A port takes no transfer while the logic behind it is in reset. Section
+  Resets at the ports gives what each reset does at every port.
 
 Transform link timing
 ---------------------
@@ -222,35 +199,128 @@ testbench checks them exactly on every unit. At the ports this means:
   This includes beats of units that were sent before rst_n.
 * The unit number in the tag restarts at 0 after rst_n.
 
+Resets at the ports
+-------------------
+
+The core reset follows the rst_n pin through a two-flop synchroniser, so it
+starts at the second or third clk edge after the pin falls and ends at the
+second or third edge after it rises. In test_mode the pin drives the core
+reset directly. hresetn acts from the first hclk edge at which it is low, and
+its release is synchronous to hclk. Each reset leaves the other side running.
+
+.. table:: rst_n alone
+
+   ======================  ===============================================  ================================================
+   ports                   while the core reset is asserted                 after it ends
+   ======================  ===============================================  ================================================
+   src_ready, mode_ready   low from its first clk edge                      low until the first configuration transfer has
+                                                                            landed, rising at the earliest in the cycle
+                                                                            after it (within 24 core cycles when hresetn
+                                                                            is high)
+   src_*, mode_* inputs    not taken; beats taken between the pin's fall    the first beat taken starts CTU (0, 0) of a new
+                           and the core reset are lost                      picture, and the first word its modes
+   xfm_res_*               xfm_res_valid low, xfm_res_tag 0                 the first unit is numbered 0 and starts at
+                                                                            S(0) + 21 + D (Schedule, CTU start)
+   xfm_rec_*               ignored, no TAG_ERROR                            beats of units sent before the reset are
+                                                                            ignored, as any beat that is not expected
+   dbk_*, ent_*            dbk_valid, dbk_last and ent_valid low; a beat    nothing until the offset pass of the first CTU
+                           that was waiting is dropped without a transfer
+   ahb_*                   not disturbed: the registers keep their values   as before
+                           and every access is answered
+   STATUS, CTU_COUNT,      read the copy from before the reset,             read the cleared values within 24 core cycles;
+   BAD_TAG                 CONFIG_LANDED included                           CONFIG_LANDED then follows the landing
+   ======================  ===============================================  ================================================
+
+.. table:: hresetn alone
+
+   ======================  ===============================================  ================================================
+   ports                   while hresetn is asserted                        after its release
+   ======================  ===============================================  ================================================
+   ahb_hreadyout,          high, low and 0; no address phase is taken,      an address phase in the first hclk cycle after
+   ahb_hresp, ahb_hrdata   and a write whose data phase ends in the reset   release is taken
+                           is not done
+   registers               reset values; no configuration transfer runs,    the reset values reach the core within 24 core
+                           and the core keeps its last configuration        cycles and apply from its next CTU start (the
+                                                                            picture size from the next picture start)
+   STATUS, CTU_COUNT,      no read is taken                                 read 0 until the first status transfer lands,
+   BAD_TAG                                                                  within 24 core cycles; the core kept its values
+   src_*, mode_*, xfm_*,   not disturbed                                    not disturbed
+   dbk_*, ent_*
+   ======================  ===============================================  ================================================
+
+Before the core's first reset has acted, every clk output carries the
+registers' power-up state, so a neighbour ignores the streams and the
+transform link until then. The testbench's neighbour model does so from the
+fourth clk edge with rst_n low.
+
+Note that a master which releases rst_n and polls CONFIG_LANDED can read the
+copy from before the reset, with the bit set, for up to 24 core cycles after
+the core reset ends. It should wait that long after releasing rst_n before
+it counts on the bit.
+
 Requests that meet
 ------------------
 
 Requests can meet on one address or resource only at the places below. Each
-gives the outcome. Where the order is free, the testbench must accept either
-order.
+gives the outcome, or says that the order is free, in which case the
+testbench must accept either order. Where a bound is given in core cycles it
+holds at the nominal clocks (680 ps and 2.0 ns). Each rule is covered by a
+testbench run or an assertion listed in the intra_sao design review, section
+Interface rules.
 
-Configuration. A configuration transfer copies the configuration registers to
-the core. A write that lands in the hclk cycle in which a transfer takes its
-copy goes with that transfer or with the next, in free order. The core applies
-what it receives from the next CTU start (the picture size from the next
-picture start), and a CTU start in the cycle in which a transfer lands takes
-the old or the new values, also in free order. A value meant for CTU k must
-therefore be written, and about 100 core cycles allowed, before the last
-source beat of CTU k is offered, because CTU k cannot start before that beat
-is accepted. A read that follows a write to the same register returns the
-written value.
+Configuration registers and the transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Status. STATUS, CTU_COUNT and BAD_TAG are held in the core and copied to the
-AHB side by the status transfer. A read in the hclk cycle in which a copy
-lands returns the old or the new copy, in free order. Either is at most about
-16 core cycles old. A clear written to STATUS reaches the core with the next
-transfer from hclk to clk. Events in core cycles before the clear lands are
-cleared with it. An event in the same core cycle wins, as the access rules
-above state, and a later event sets the bit again.
+A write changes its register at the end of its data phase (a PICTURE_SIZE
+write one cycle later, after its wait state), and a read in the next transfer
+returns the new value. Configuration transfers run one after another all the
+time. Each copies CONTROL, PICTURE_SIZE, LAMBDA and MODE_COST together into a
+hold register, and the core takes the hold as a whole.
 
-Store halves. CTU k uses half k mod 2 of both the source store and the recon
-store, and each half is four macros of its own. The source half and the recon
-half of a CTU pass together through these states:
+* A write in the hclk cycle in which a transfer takes its copy goes with the
+  next transfer.
+* The core holds the written value within 24 core cycles (16.3 ns) of the
+  write, unless a later write to the registers comes first. The bench's twelve
+  runs saw at most 13.
+* Writes to different registers can land in different transfers, so a CTU
+  start between them takes some new and some old values.
+* A CTU start in the core cycle in which a transfer lands takes the values
+  from before it. Since the clocks are asynchronous, whether a write lands
+  before or after a given CTU start is free within the 24 cycles.
+* Values written at least 24 core cycles before the last source beat of CTU k
+  is offered apply to CTU k, because CTU k cannot start before that beat is
+  taken. They also apply to an earlier CTU that has not started when they
+  land.
+* PICTURE_SIZE is taken at the first CTU start of a picture, so a write during
+  a picture applies to the next one. Each CTU's record (LAMBDA, the SAO
+  enables, its position and picture size) travels with it to its offset pass
+  and decision, and later writes do not reach it.
+* While hresetn is asserted no transfer runs, and the core keeps the values it
+  holds.
+
+Status
+~~~~~~
+
+The core's status (the STATUS bits, CTU_COUNT and BAD_TAG) is copied to the
+AHB side as a whole by the status transfer, which also runs all the time.
+
+* A read returns one copy, every field from the same core cycle, and the copy
+  follows a change in the core within 24 core cycles (the bench's runs saw at
+  most 16). A read in the hclk cycle in which a copy lands returns the old or
+  the new copy, in free order.
+* A clear (a write of 1 to a sticky bit) reaches the core with a configuration
+  transfer, within 24 core cycles of the write. An event in the same core
+  cycle as the clear wins, and the bit stays set. Events after the write but
+  before the clear lands are cleared with it.
+* BAD_TAG holds the expected and the received tag of the latest mismatch, and
+  a clear of TAG_ERROR leaves it.
+
+Store halves
+~~~~~~~~~~~~
+
+CTU k uses half k mod 2 of both the source store and the recon store, and each
+half is four macros of its own. The source half and the recon half of a CTU
+pass together through these states:
 
 =======  =====================================  ====================================================
 state    entered                                use of the half
@@ -264,24 +334,69 @@ FREE     pass_done, after the CTU's last dbk    as above
          and ent transfers
 =======  =====================================  ====================================================
 
-A half is written, predicted from and read by the offset pass at different
-times, so a single-port macro never meets a read and a write in one cycle. At
-the ports this shows only as src_ready held low after a CTU's 384th beat while
-the other half is not yet FREE.
+Within one half only one port is active in a cycle, so a single-port macro
+never meets a read and a write in one cycle. At the ports this shows only at
+the source port: when the next CTU's half is not yet FREE, the port still
+takes the first two beats of that CTU into its skid buffer, then holds
+src_ready low until the half is FREE.
 
-Row-buffer banks. The prefetch of a CTU's top references and the offset pass
-of the CTU before it meet in one single-port bank when the picture is 13, 14,
-25, 26 (and so on) CTUs wide, that is when (W-1) mod 12 is 0 or 1 and W is at
-least 13. The prefetch goes first and the offset pass waits a cycle. The
-prefetch keeps its fixed latency, so the schedule does not move. Only the
-offset pass and its dbk and ent beats come later, and their timing is free.
+Row-buffer banks
+~~~~~~~~~~~~~~~~
 
-Parameter RAM entries. The merge-up RAMs hold one entry per CTU column. The
-decision of a CTU reads its column's entry (the parameters of the CTU above)
-for the merge-up cost before it writes its own parameters into the same
-entry. Decisions run one CTU at a time, so the merge-up cost always uses the
-CTU above. In the first CTU row of a picture the entry is not read.
+The prefetch of CTU (x, y) reads the entry of column x on one port in cycles
+S to S+19, and part of the entry of column x+1 on a second port in cycles S+1
+to S+18. The second port is idle in a picture's last column and in pictures
+two CTUs wide. The offset pass of the CTU before reads and later rewrites the
+entry of its own column. A column's bank is its number mod 12.
 
-Mode words. The mode register file holds the words of four CTUs. A CTU's slot
-is written only after the mapper has loaded the words that the slot held
-before, so a read and a write never meet on one address.
+* The two prefetch ports never use one bank in one cycle.
+* The prefetch and the offset pass meet in one bank only at the start of a
+  CTU row, between the prefetch of CTU (0, y+1) and the pass of CTU (W-1, y).
+  That happens when W is 1 (one entry for both) or when W is 13, 14, 25, 26
+  and so on, where (W-1) mod 12 is 0 or 1.
+* Then the prefetch goes first and keeps its fixed latency, so the schedule
+  does not move. The offset pass keeps its request unchanged until the bank
+  is free, at most 20 cycles (the bench's runs saw at most 15), and its dbk
+  and ent beats come that much later, which is free.
+* In a picture one CTU wide the prefetch reads the entry before the pass
+  rewrites it. Those words are not used, since the top references then come
+  from the reference builder's registers.
+
+Parameter RAM entries
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge-up RAMs hold one entry per CTU column. The decision of a CTU reads
+its column's entry (the parameters of the CTU above) in the cycle after its
+pass starts, and writes its own parameters into the same entry once, at its
+end. The next decision reads only after that write, so the merge-up cost
+always uses the CTU above. In the first CTU row of a picture the entry is read
+as well, but its value is not used.
+
+Mode words
+~~~~~~~~~~
+
+The mode register file holds the words of four CTUs. A CTU claims a slot of
+16 words with its first word at the port, and the slot is released when the
+mapper has loaded it, after the CTU before has started. mode_ready is low
+while the next word would begin a fifth CTU. Every word is written once and
+read once, never written over before it is read, and never read and written
+in one cycle.
+
+Stalled deblocking or entropy ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stall on dbk_ready or ent_ready loses, repeats or reorders no beat and never
+moves the transform link's schedule.
+
+* The offset pass of CTU k stops while dbk_ready is low, and its entropy words
+  wait while ent_ready is low. The order within each stream is fixed. How the
+  beats of the two streams fall against each other is free.
+* CTU k+1 starts and runs to its schedule meanwhile, since its start waits
+  only for the pass of CTU k-1.
+* Neither stream offers a beat of CTU k+1 before both streams of CTU k have
+  ended, that is before dbk_last and the last entropy word of CTU k are
+  taken.
+* CTU k+2 cannot start before both streams of CTU k have ended (Schedule, CTU
+  start). Its half is still BUSY, so the source port takes two of its beats
+  and then holds src_ready low. The mode port goes on taking words up to four
+  CTUs ahead.
