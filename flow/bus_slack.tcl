@@ -1,18 +1,33 @@
 source flow/settings.tcl
 
+# CORNERS
+# Setup is judged at SS and hold at FF, as in the flow's own stages.
+define_corners slow fast
+foreach lib [concat $slow_libs $sram_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $sram_libs] { read_liberty -corner fast $lib }
+
 # LAYOUT
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
-foreach lib [concat $slow_libs $sram_libs] { read_liberty $lib }
-read_def $::env(DEF)
+# A stage's own database, where the tool can read it, keeps the global route for estimates.
+if {[info exists ::env(DB)]} {
+    read_db $::env(DB)
+    set layout $::env(DB)
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
+    read_def $::env(DEF)
+    set layout $::env(DEF)
+}
 
 # Port budgets follow the clock trees once the layout has them.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} { set ::clock_tree_built $::env(CLOCK_TREE_BUILT) }
 read_sdc $::env(SDC)
 source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 
 # PARASITICS
-# A routed DEF is extracted; a placed one gets the placement estimate.
+# The routed layout is read from the flow's SPEF, the global route is estimated from the routes
+# that its database holds, and a placed layout gets the placement estimate.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -22,7 +37,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
+    read_sdc $::env(SDC)                ;# port budgets on the extracted clock arrival
     set parasitics "read from $::env(SPEF)"
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+    if {![info exists ::env(DB)]} { error "the global route's parasitics need the stage's database, not a DEF" }
+    estimate_parasitics -global_routing
+    set parasitics "global route of $layout"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set parasitics extracted
@@ -30,6 +50,7 @@ if {[info exists ::env(SPEF)]} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+set clocks [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? "propagated" : "ideal"}]
 
 # BUSES
 # Each bus is timed from its first register group, or its input ports, to its second.
@@ -46,11 +67,26 @@ proc plan_objects {patterns} {
     return [list $pins $ports]
 }
 
-set stage [file rootname [file tail $::env(DEF)]]
+proc worst_path {check corner start end} {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set paths [find_timing_paths {*}$start -to $end -path_delay $side -scenes $corner -sort_by_slack]
+    if {![llength $paths]} { return "$check none" }
+    set path [lindex $paths 0]
+    set line [format "%s %.1f %s %s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    # A new search frees the paths found above, so the full path is written after their figures.
+    report_checks {*}$start -to $end -path_delay $side -scenes $corner -fields {slew cap fanout} -digits 1 \
+        >> $::paths_file
+    return $line
+}
+
+set stage [file rootname [file tail $layout]]
 set summary [open $::env(REPORT) w]
 puts $summary "stage $stage"
-puts $summary "def $::env(DEF)"
+puts $summary "layout $layout"
 puts $summary "parasitics $parasitics"
+puts $summary "clocks $clocks"
+puts $summary "corners setup slow hold fast"
 set paths_file [file rootname $::env(REPORT)]_paths.txt
 file delete $paths_file
 
@@ -67,18 +103,13 @@ while {[gets $plan line] >= 0} {
     if {[llength $from_ports]} { lappend start -from $from_ports }
     set end [concat $to_pins $to_ports]
     if {![llength $start] || ![llength $end]} {
-        puts $summary "slack $bus none"
+        puts $summary "bus $bus setup none"
+        puts $summary "bus $bus hold none"
         continue
     }
-    set worst [find_timing_paths {*}$start -to $end -path_delay max -sort_by_slack]
-    if {![llength $worst]} {
-        puts $summary "slack $bus none"
-        continue
-    }
-    set path [lindex $worst 0]
-    puts $summary [format "slack %s %.1f %s %s" $bus [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    report_checks {*}$start -to $end -path_delay max -fields {slew cap fanout} -digits 1 >> $paths_file
+    puts $summary "bus $bus [worst_path setup slow $start $end]"
+    puts $summary "bus $bus [worst_path hold fast $start $end]"
 }
 close $plan
+puts $summary "end"
 close $summary
