@@ -3,6 +3,13 @@ import sys
 
 import pya
 
+
+# KLayout ends a script with status 0 and no word on sys.exit(message), so failures go through here.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 options = pya.Technology.technology_from_xml(open(lyt).read()).load_layout_options
 # The technology's LEF paths count from the DEF's folder, so every LEF is given by full path.
 options.lefdef_config.lef_files = lefs.split()
@@ -12,7 +19,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"merge_gds: no cell {top} in the DEF")
+    fail(f"merge_gds: no cell {top} in the DEF")
 
 # CELL LAYOUTS
 # The abstracts of the cells are emptied, vias aside, and filled from the kit's GDS.
@@ -36,7 +43,7 @@ for cell in layout.each_cell():
     else:
         empty.append(cell.name)
 if empty:
-    sys.exit(f"merge_gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
+    fail(f"merge_gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
 
 # PINS
 # Pins stream to datatype 251, which the kit's deck and a parent's extraction don't take for

@@ -68,3 +68,16 @@ reason = "the slave serves SEQ like NONSEQ, so HTRANS[0] is not needed, and no r
 [[retimed]]
 registers = ["u_reference_builder.u_angular_predictor.u_predictor_dc.*"]
 reason = "the eight far_enable copies always hold one value, and synthesis spreads their loads among them unevenly (15, 3, 8 and 2 loads where the RTL gives each the same), which the proof cannot follow; the flow's equivalence checker proves the routed netlist equal to the RTL"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/intra_sao.lef"
+built = "build/intra_sao/views/intra_sao.lef"
+
+[[rebuilt]]
+committed = "views/intra_sao_*.lib"
+built = "build/intra_sao/views/intra_sao_*.lib"
+
+[[rebuilt]]
+committed = "views/intra_sao_*.sdc"
+built = "build/intra_sao/views/intra_sao_*.sdc"
