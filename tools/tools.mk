@@ -6,7 +6,7 @@ PIN := taskset -c $(CPUS)
 
 SYNTHESIS := $(PIN) gatesyn
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
-LAYOUT := $(PIN) laypnr -no_splash -threads $(THREADS) -exit
+LAYOUT := LAYOUT_OPTIONS=tools/layout_options.tcl $(PIN) laypnr -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 # synth_cmd: synthesis of $(RTL_FILES) under constraints/func.sdc
