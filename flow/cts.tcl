@@ -176,7 +176,7 @@ proc leaf_arrival {net} {
         if {[$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
         set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"]
         if {$pin eq ""} continue
-        lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        lappend times [get_property $pin arrival_max_rise]
     }
     if {![llength $times]} { return "" }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
@@ -194,8 +194,11 @@ with_output_to_variable text {
 }
 foreach {match instance} [regexp -all -inline {"startpoint": "([^"]+)/[^/"]+"} $text] { dict set port_instances $instance 1 }
 
+# Sign-off judges the late arrival at each corner, and the tree is furthest apart at SS. With
+# both corners loaded, a mean of the late SS and the early FF arrival put the source input's
+# registers 26 ps late where SS alone read 44 ps (run 48).
 set means [register_means]
-set mean [expr {([lindex $means 0] + [lindex $means 1]) / 2.0}]
+set mean [lindex $means 0]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_cache {}
 set added {}
@@ -208,7 +211,7 @@ foreach name [dict keys $port_instances] {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set pin [get_pins "$name/CLK"]
-    set offset [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 - $mean}]
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
     if {abs($offset) <= $port_clock_offset} continue
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
@@ -273,7 +276,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # CROWDED PLACES
 # After the repairs, cells filled up to 80% of some 5 um squares, where the router left

@@ -19,7 +19,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -few_cells -skip_cell_moves
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin 0 -few_cells -skip_cell_moves
 detailed_placement
 global_route -end_incremental
 

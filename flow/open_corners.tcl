@@ -17,3 +17,6 @@ source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+
+# Options that only the present layout tool takes stand with the tools, which name them.
+if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }

@@ -34,28 +34,56 @@ proc clock_port {net} {
     return ""
 }
 
+# The clock gate that drives a flop's clock pin, or the clock net itself for an ungated flop.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    $net getName
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $scan_chains $clock]} { error "flop [$inst getName] is clocked by '$clock', which has no chains" }
     lassign [$inst getLocation] x y
-    dict lappend flops $clock [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    dict lappend flops $clock [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_gate $inst]]
 }
 
 # CHAIN ORDER
 # The flops of a clock are taken along a snake of horizontal bands, west to east and back,
 # and the snake is cut into the clock's chains of equal length.
-proc snake {members} {
+proc snake {members {height 0}} {
+    if {$height == 0} { set height $::scan_band_height }
     set bands {}
     foreach member $members {
-        dict lappend bands [expr {int([lindex $member 2] / $::scan_band_height)}] $member
+        dict lappend bands [expr {int([lindex $member 2] / $height)}] $member
     }
     set order {}
     foreach band [lsort -integer [dict keys $bands]] {
         set way [expr {$band % 2 ? "-decreasing" : "-increasing"}]
         foreach member [lsort -real $way -index 1 [dict get $bands $band]] { lappend order [lindex $member 0] }
     }
+    return $order
+}
+
+# Each clock gate's flops hang on a subtree of their own, and a hop between two subtrees needs
+# hold buffers for the skew between them (2,352 on scan inputs in run 45). So the chain takes the
+# flops of one gate together, along their own snake, and the gates in the snake order of their
+# centres.
+proc gate_snake {members} {
+    set gates {}
+    foreach member $members { dict lappend gates [lindex $member 3] $member }
+    set centres {}
+    dict for {gate group} $gates {
+        set x [expr {[::tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+        lappend centres [list $gate $x $y]
+    }
+    set order {}
+    foreach gate [snake $centres $::scan_gate_band_height] { lappend order {*}[snake [dict get $gates $gate]] }
     return $order
 }
 
@@ -106,7 +134,7 @@ foreach {clock count} $scan_chains {
     set ends [chain_ends [dict get $flops $clock] $chain $count]
     set enders [dict values $ends]
     set order {}
-    foreach inst [snake [dict get $flops $clock]] {
+    foreach inst [gate_snake [dict get $flops $clock]] {
         if {$inst ni $enders} { lappend order $inst }
     }
     set total [llength $order]

@@ -116,6 +116,7 @@ set scan_target_length 1200
 # A chain never ends on a synchroniser's first stage, whose output must feed its second stage alone.
 set scan_sync_first_stage {*sync*.stage_0*}
 set scan_band_height 5.4                ;# flops are chained along a snake of bands this tall
+set scan_gate_band_height 21.6          ;# and the clock gates' groups along one of these bands
 set port_buffer_cell BUFx2_ASAP7_75t_R    ;# scan ports get theirs at stitching
 
 # PLACEMENT
@@ -127,7 +128,9 @@ set place_density 0.68
 set clock_wire_layer M5                 ;# the platform's clock estimate, 51 ohm/um, is far above M5's 19
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# one for each SRAM, whose clock pin may lie 40 um from free rows
 set sram_feed_levels 3                  ;# tree levels that an SRAM's buffer may be fed from
-set clock_max_skew 30                   ;# ps; port registers must stay within 5% of the period
+# The tree builder spends skew on timing up to its bound, and the source input's port registers
+# then ended 42 ps after the mean at 30 ps (run 51) and 34 ps at 15 (run 52), against 34 allowed.
+set clock_max_skew 10                   ;# ps
 set port_clock_offset 10                ;# ps from the mean arrival beyond which a port register changes leaf
 set port_leaf_reach 60                   ;# um from a port register to the leaf buffers it may move to
 set port_leaf_room 2                     ;# port registers that one leaf may take in
@@ -136,6 +139,8 @@ set port_leaf_drive 12                   ;# drive of that buffer, BUFx12f
 set crowded_square 5.0                  ;# um
 set crowded_fill 0.75                   ;# cell area share above which a square's cells are padded
 set hold_margin 10                      ;# ps; flat timing at the chip reads hold a few ps worse
+set setup_margin 5                      ;# ps; routed wires took 5 ps from the tree stage's slack on the worst paths (run 45)
+set eco_setup_margin 3                  ;# ps; the ECO aimed at 0 ended 0.1 ps short after its own routing (run 59)
 
 # ROUTING
 set route_signal_layers M2-M7           ;# M1 stays the cells': a router wire there widens a pin under its V0; M8 and M9 belong to the chip's grid
