@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth.v
 PLACED_DEF := $(BUILD)/scan_stitch/scan_stitch.def
 
 .PHONY: all signoff synth floorplan pdn scan_swap global_place scan_stitch place picture early floorplan_check floorplan_check_bad clean
-.PHONY: cts global_route detailed_route route eco final power_sources gds views routed_picture congestion_picture unit_picture clock_check clock_check_bad \
+.PHONY: cts global_route detailed_route route eco final power_sources gds views committed_views abutment abutment_bad routed_picture congestion_picture unit_picture clock_check clock_check_bad \
 	hold_buffers hold_buffers_bad unit_size unit_size_bad
 all: views routed_picture unit_picture congestion_picture clock_check
 
@@ -66,7 +66,7 @@ place: scan_stitch
 
 # CLOCK TREE, ROUTING AND ECO
 # These stages time both corners with the trees built, and read the shared scripts below.
-CORNER_TCL := flow/open_corners.tcl flow/stage_report.tcl
+CORNER_TCL := flow/open_corners.tcl flow/stage_report.tcl tools/layout_options.tcl
 routed_cmd = CLOCK_TREE_BUILT=1 STAGE_DIR=$(BUILD)/$(1) FROM_DB=$(2) SDC=$(FUNC_SDC) $(call layout_cmd,flow/$(1).tcl)
 
 cts: scan_stitch
@@ -113,17 +113,30 @@ gds: final
 # One session a corner, each from the constraints without set_driving_cell.
 views_cmd = CORNER=$(1) FROM_DB=$(BUILD)/final/final.odb SDC=$(VIEWS)/work/$(TOP)_views.sdc SPEF=$(BUILD)/final/final.spef \
 	TOP=$(TOP) LIBERTY=$(VIEWS)/$(TOP)_$(1).lib $(2) $(call layout_cmd,flow/views.tcl)
+# A mode's clock arrival at both corners, under its own constraints, and its hand-off SDC.
+handoff_sdc_cmd = CORNER="slow fast" FROM_DB=$(BUILD)/final/final.odb SDC=constraints/$(1).sdc SPEF=$(BUILD)/final/final.spef \
+	TOP=$(TOP) ARRIVAL=$(VIEWS)/work/$(1)_arrival.txt $(call layout_cmd,flow/views.tcl) && \
+	tclsh flow/handoff_sdc.tcl constraints/$(1).sdc $(VIEWS)/work/$(1)_arrival.txt $(VIEWS)/$(TOP)_$(1).sdc
 
 views: final gds
 	$(call stage,views,$(BUILD)/final/final.odb $(BUILD)/final/final.v $(BUILD)/final/final.spef $(FINAL_GDS) \
-	        $(FUNC_SDC) constraints/shift.sdc $(SETTINGS) flow/views.tcl flow/abstract_outline.py tools/tools.mk,\
+	        $(FUNC_SDC) constraints/shift.sdc $(SETTINGS) flow/views.tcl flow/abstract_outline.py flow/handoff_sdc.tcl tools/tools.mk,\
 	    mkdir -p $(VIEWS)/work && grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/work/$(TOP)_views.sdc && \
 	    $(call views_cmd,slow,ABSTRACT=$(VIEWS)/work/$(TOP)_abstract.lef) && $(call views_cmd,fast,) && \
 	    $(KLAYOUT) -zz -r flow/abstract_outline.py -rd raw=$(VIEWS)/work/$(TOP)_abstract.lef -rd def_file=$(FINAL_DEF) \
+	        -rd tech_lef=$(call settings_list,$$tech_lef) -rd signal_layers=$(call settings_list,$$route_signal_layers) \
 	        -rd out=$(VIEWS)/$(TOP).lef && \
+	    $(call handoff_sdc_cmd,func) && $(call handoff_sdc_cmd,shift) && \
 	    cp $(BUILD)/final/final.v $(VIEWS)/$(TOP).v && cp $(BUILD)/final/final.spef $(VIEWS)/$(TOP).spef && \
-	    cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds && cp $(FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc && \
-	    cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc)
+	    cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds)
+
+# The views that the repository keeps, copied from the build once a layout is handed off. Sign-off
+# compares them with the views just built, so a stale copy fails there.
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+committed_views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@ls -l $(addprefix views/,$(COMMITTED_VIEWS))
 
 # PICTURES
 PICTURE := openroad -no_init -no_splash -exit
@@ -229,6 +242,24 @@ unit_size_bad:
 	        echo "unit_size refused the netlist connected by position, as it must"; \
 	    else echo "unit_size passed a netlist it cannot read or could not run (exit $$status)"; exit 1; fi
 
+# The abstract read back with a stand-in of the transform block in the notch.
+abutment_cmd = TOP=$(TOP) LEF=$(1) $(call layout_cmd,checks/abutment.tcl)
+
+abutment: views
+	@mkdir -p $(BUILD)/checks
+	@$(call abutment_cmd,$(VIEWS)/$(TOP).lef) > $(BUILD)/checks/abutment.txt 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|abutment:)" $(BUILD)/checks/abutment.txt; exit $$status
+
+# The check must refuse a copy of the abstract whose obstructions fill the notch.
+abutment_bad: views
+	@mkdir -p $(BUILD)/checks
+	tests/cases/rectangular_lef.py $(VIEWS)/$(TOP).lef $(BUILD)/checks/rectangular.lef
+	@$(call abutment_cmd,$(BUILD)/checks/rectangular.lef) > $(BUILD)/checks/rectangular.txt 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|abutment:)" $(BUILD)/checks/rectangular.txt; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL abutment overlap" $(BUILD)/checks/rectangular.txt; then \
+	        echo "abutment refused the rectangular abstract, as it must"; \
+	    else echo "abutment passed a rectangular abstract or could not run (exit $$status)"; exit 1; fi
+
 early: place
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is not there yet"; exit 1; }
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
@@ -236,10 +267,12 @@ early: place
 # WHOLE SIGN-OFF
 # Every stage to GDS and the views, the sign-off command on the result, then the own checks.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
+# With nothing left in signoff/pending, the run also takes the release bars.
 SIGNOFF_CORES ?= 4
+RELEASE = $(if $(strip $(shell cat signoff/pending 2>/dev/null)),,--release)
 signoff: views routed_picture unit_picture congestion_picture clock_check
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(RECORD); command=$$?; \
-	    $(MAKE) checks checks_bad floorplan_check floorplan_check_bad bus_report hold_buffers unit_size; own=$$?; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE); command=$$?; \
+	    $(MAKE) checks checks_bad floorplan_check floorplan_check_bad bus_report bus_report_bad bus_report_bad_wire bus_report_bad_slack hold_buffers unit_size abutment abutment_bad; own=$$?; \
 	    test $$command -eq 0 -a $$own -eq 0
 
 clean:

@@ -120,20 +120,31 @@ equiv_bad: final
 	    else echo "equiv_bad: exit $$status on a changed gate, where 1 was due"; exit 1; fi
 
 # BUS PLAN
-# The report reads the placed and the final DEF, with each bus's worst slack from one timing
-# session on each.
+# The report reads the placed, the globally routed and the final layout, with each bus's worst
+# setup (SS) and hold (FF) slack from one timing session on each stage's database.
 BUS_REPORT := $(BUILD)/bus_report
 BUS_PLAN := flow/bus_plan.tsv
-bus_slack_cmd = DEF=$(1) SDC=$(FUNC_SDC) PLAN=$(BUS_PLAN) REPORT=$(BUS_REPORT)/slack_$(2).txt $(3) \
-	$(PIN) openroad -threads $(THREADS) -no_init -no_splash -exit flow/bus_slack.tcl > $(BUS_REPORT)/slack_$(2).log 2>&1
+GLOBAL_ROUTE_DEF := $(BUILD)/global_route/global_route.def
+GLOBAL_ROUTE_GUIDES := $(BUILD)/global_route/global_route.guide
+bus_slack_cmd = DB=$(1) SDC=$(FUNC_SDC) PLAN=$(BUS_PLAN) REPORT=$(BUS_REPORT)/slack_$(2).txt $(3) \
+	$(call layout_cmd,flow/bus_slack.tcl) > $(BUS_REPORT)/slack_$(2).log 2>&1
+BUS_INPUTS = --plan $(BUS_PLAN) --slack $(BUS_REPORT)/slack_scan_stitch.txt --slack $(BUS_REPORT)/slack_global_route.txt \
+	--slack $(BUS_REPORT)/slack_final.txt --guides $(GLOBAL_ROUTE_GUIDES) $(PLACED_DEF) $(GLOBAL_ROUTE_DEF) $(FINAL_DEF)
 
-.PHONY: bus_report bus_report_bad bus_report_bad_wire
-bus_report: place final
+.PHONY: bus_report bus_tables bus_report_bad bus_report_bad_wire bus_report_bad_slack
+bus_report: place global_route final
 	@mkdir -p $(BUS_REPORT)
-	$(call bus_slack_cmd,$(PLACED_DEF),scan_stitch,)
-	$(call bus_slack_cmd,$(FINAL_DEF),final,CLOCK_TREE_BUILT=1 SPEF=$(BUILD)/final/final.spef)
-	@checks/bus_report --plan $(BUS_PLAN) --slack $(BUS_REPORT)/slack_scan_stitch.txt --slack $(BUS_REPORT)/slack_final.txt \
-	    $(PLACED_DEF) $(FINAL_DEF) > $(BUS_REPORT)/report.txt; status=$$?; cat $(BUS_REPORT)/report.txt; exit $$status
+	$(call bus_slack_cmd,$(BUILD)/scan_stitch/scan_stitch.odb,scan_stitch,)
+	$(call bus_slack_cmd,$(BUILD)/global_route/global_route.odb,global_route,CLOCK_TREE_BUILT=1 GLOBAL_ROUTE=1)
+	$(call bus_slack_cmd,$(BUILD)/final/final.odb,final,CLOCK_TREE_BUILT=1 SPEF=$(BUILD)/final/final.spef)
+	@checks/bus_report $(BUS_INPUTS) > $(BUS_REPORT)/report.txt; status=$$?; cat $(BUS_REPORT)/report.txt; exit $$status
+
+# The generated tables of doc/bus_plan.rst, written again from the report's inputs. RUN names the
+# layout in every caption: make bus_tables RUN='run 47'.
+bus_tables: bus_report
+	@test -n "$(RUN)" || { echo "bus_tables: RUN must name the run that made the layout"; exit 1; }
+	@checks/bus_report $(BUS_INPUTS) --run "$(RUN)" --document doc/bus_plan.rst > $(BUS_REPORT)/tables.txt; \
+	    status=$$?; tail -2 $(BUS_REPORT)/tables.txt; exit $$status
 
 # The report must refuse a copy of the placed DEF with one source tile register renamed.
 bus_report_bad: place
@@ -147,13 +158,36 @@ bus_report_bad_wire: final
 	tests/cases/lifted_bus_wire.py $(FINAL_DEF) $(BUS_REPORT)/lifted_wire.def
 	@$(call refusal,checks/bus_report --plan $(BUS_PLAN) $(BUS_REPORT)/lifted_wire.def,$(BUS_REPORT)/lifted_wire.txt,FAIL lifted_wire recon_write)
 
+# And it can't read a slack report that its session left without its last lines (exit 2).
+bus_report_bad_slack: bus_report
+	tests/cases/cut_slack_report.py $(BUS_REPORT)/slack_scan_stitch.txt $(BUS_REPORT)/cut_slack.txt
+	@checks/bus_report --plan $(BUS_PLAN) --slack $(BUS_REPORT)/cut_slack.txt $(PLACED_DEF) > $(BUS_REPORT)/cut_slack_report.txt; \
+	    status=$$?; cat $(BUS_REPORT)/cut_slack_report.txt; \
+	    if [ $$status -eq 2 ] && grep -q "^FAIL bus_report could not run: .*cut_slack.txt has no end line" $(BUS_REPORT)/cut_slack_report.txt; then \
+	        echo "refused the cut slack report, as it must"; \
+	    else echo "read the cut slack report or failed otherwise (exit $$status)"; exit 1; fi
+
 # RANGE ASSERTIONS
 # The plain target runs the bench's twelve runs in four states, where a macro enable can be unknown.
 # The bad target runs the bench on copies of the RTL with one index or enable broken, and passes only
 # when every assertion fires on its copy.
-.PHONY: range_assertions range_assertions_bad
+.PHONY: range_assertions range_assertions_bad interface_rules_bad
 range_assertions:
 	$(PIN) checks/range_assertions --plain --threads $(THREADS) --out $(CHECKS)/range_assertions
 
 range_assertions_bad:
-	$(PIN) checks/range_assertions --threads $(THREADS) --out $(CHECKS)/range_assertions_bad
+	$(PIN) checks/range_assertions --group range --threads $(THREADS) --out $(CHECKS)/range_assertions_bad
+
+# The interface rules run in the plain target too; here each fails on its broken RTL copy.
+interface_rules_bad:
+	$(PIN) checks/range_assertions --group interface --threads $(THREADS) --out $(CHECKS)/interface_rules_bad
+
+# EQUIVALENT MUTANTS
+# The sign-off draw's three survivors change no output of the block: the proofs and the bench
+# checks of their assumptions pass on the RTL, and the bad target sees each fail on a broken copy.
+.PHONY: equivalent_mutants equivalent_mutants_bad
+equivalent_mutants:
+	$(PIN) checks/equivalent_mutants --threads $(THREADS) --out $(CHECKS)/equivalent_mutants
+
+equivalent_mutants_bad:
+	$(PIN) checks/equivalent_mutants --bad --threads $(THREADS) --out $(CHECKS)/equivalent_mutants_bad

@@ -24,6 +24,8 @@ GROUPS = [
     [("flow_gate", "make flow_gate", 600)],
     [("early", "make early", 3600), ("equiv", "make equiv", 2400)],
     [("floorplan_check", "make floorplan_check floorplan_check_bad", 900), ("checks", "make checks checks_bad", 1800)],
+    [("interface_rules", "make interface_rules_bad", 2400), ("equivalent_mutants", "make equivalent_mutants equivalent_mutants_bad", 2400),
+     ("handoff", "make abutment abutment_bad bus_report bus_report_bad bus_report_bad_wire bus_report_bad_slack", 2400)],
 ]
 
 
