@@ -548,8 +548,8 @@ Size
 The block was first estimated at about 77,000 cells, or about 84,000 summed
 over the units, with about 20,000 registers. The frozen RTL synthesizes to
 145,025 cells, 35,030 of them flops (run 13, the netlist that fixed the
-outline). The routed netlist of run 42, the layout with 30 scan chains that the whole
-sign-off run 43 judged, holds 171,314 cells with the same 35,030 flops. Nothing was padded or cut to move
+outline). The routed netlist of run 60, the released layout, holds 164,617
+cells without taps and fillers, with the same 35,030 flops. Nothing was padded or cut to move
 either count. Every cell comes from the RTL as specified here or from the
 layout's own steps (clock tree, hold, repair and port buffers).
 
@@ -569,32 +569,32 @@ whose logic they drive.
 
 =========================================  ========  =======  ======  ============  =======
 unit                                       estimate  cells    flops   QN inverters  cells
-                                                     run 13           run 13        run 42
+                                                     run 13           run 13        run 60
 =========================================  ========  =======  ======  ============  =======
-sao_statistics                             21,000    33,835   7,926   5,203         33,100
-angular_predictor                          18,000    25,426   2,499   1,983         24,609
-hadamard_cost                              11,000    20,493   2,915   1,635         18,351
-reference_builder, the rest                9,000     20,282   7,950   934           20,261
-transform_link                             5,000     17,673   6,038   5,806         17,185
-sao_decision                               5,000     8,270    2,491   1,359         7,999
-src_input, mode_input, source_store        3,000     5,008    778     622           4,777
-recon_store_access, row_buffer_access      4,000     4,704    1,125   333           4,460
-output_stage                               1,000     4,069    1,784   1,472         4,032
-mode_mapper                                2,500     2,607    760     693           2,593
-unit_scheduler, the rest                   2,000     1,678    436     211           1,747
-ahb_registers                              2,500     977      326     224           933
+sao_statistics                             21,000    33,835   7,926   5,203         33,072
+angular_predictor                          18,000    25,426   2,499   1,983         24,612
+hadamard_cost                              11,000    20,493   2,915   1,635         18,360
+reference_builder, the rest                9,000     20,282   7,950   934           20,200
+transform_link                             5,000     17,673   6,038   5,806         17,140
+sao_decision                               5,000     8,270    2,491   1,359         7,955
+src_input, mode_input, source_store        3,000     5,008    778     622           4,764
+recon_store_access, row_buffer_access      4,000     4,704    1,125   333           4,410
+output_stage                               1,000     4,069    1,784   1,472         4,022
+mode_mapper                                2,500     2,607    760     693           2,590
+unit_scheduler, the rest                   2,000     1,678    436     211           1,748
+ahb_registers                              2,500     977      326     224           921
 reset synchroniser                                   3        2       1             3
-clock tree buffers                                   0        0       0             2,322
-hold buffers                                         0        0       0             9,471
-repair buffers and inverters                         0        0       0             16,370
-repair, remapped logic                               0        0       0             2,181
-port and scan port buffers                           0        0       0             920
-total                                      84,000    145,025  35,030  20,476        171,314
+clock tree buffers                                   0        0       0             2,235
+hold buffers                                         0        0       0             2,185
+repair buffers and inverters                         0        0       0             16,945
+repair, remapped logic                               0        0       0             2,540
+port and scan port buffers                           0        0       0             915
+total                                      84,000    145,025  35,030  20,476        164,617
 =========================================  ========  =======  ======  ============  =======
 
-Run 42 is built from the RTL with its two changes after the freeze (the
+Run 60 is built from the RTL with its two changes after the freeze (the
 unsigned cost type of the SAO decision and 30 scan ports in place of 17),
-which leave the 35,030 flops as they were. Its unit rows hold 140,050 cells.
+which leave the 35,030 flops as they were. Its unit rows hold 139,797 cells.
 They differ from run 13's by the synthesis of the changed RTL and by the
 layout's repair, which resizes, removes and remaps synthesis cells.
 
@@ -624,8 +624,9 @@ The second cause is the units that grew most:
 * output_stage, 4.1 times its estimate, with 1,784 flops in its stream and
   unit-word buffers.
 
-The layout adds 31,264 cells of its own in run 42, most of them hold buffers
-(9,471) and repair buffers and inverters (16,370).
+The layout adds 24,820 cells of its own in run 60, most of them repair
+buffers and inverters (16,945); its hold buffers (2,185) fell from 9,471 in
+run 42 once the scan chains took each clock gate's flops together.
 
 LANES is 16. A 7,680 x 4,320 picture holds 120 x 68 CTUs, the last row short,
 so 60 pictures a second are 489,600 CTUs, which leaves at most 3,002 cycles a
