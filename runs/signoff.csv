@@ -1,17 +1,17 @@
 name,figure,value
 intra_sao,bench_ctu_cycles,2646
 intra_sao,bench_lanes,16
-intra_sao,cell_area_um2,27171
+intra_sao,cell_area_um2,26699.1
 intra_sao,core_area_um2,84213.5
 intra_sao,ctu_lane_cycles,42336
 intra_sao,die_area_um2,85549
 intra_sao,excepted_endpoints,432
 intra_sao,exceptions,14
-intra_sao,hold_slack_ns,0.00806
+intra_sao,hold_slack_ns,0.007968
 intra_sao,max_delays_ns,0.68
 intra_sao,period_ns,0.68
-intra_sao,power_mw,216.498
-intra_sao,setup_slack_ns,-0.002426
+intra_sao,power_mw,217.926
+intra_sao,setup_slack_ns,0.004132
 intra_sao,synth_cells,143168
 intra_sao,timed_endpoints,145623
-intra_sao,wire_length_um,1.53154e+06
+intra_sao,wire_length_um,1.57558e+06
