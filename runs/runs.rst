@@ -56,6 +56,21 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 44    ECO, port leaf buffers       6d7bee0              0.0       0           +8.0      n/a       n/a    n/a         n/a
 45    ECO, larger leaf buffers     6d7bee0              -9.4      -0.147      +6.0      0         0      175,635     27,301
 46    whole sign-off on run 45     6d7bee0              -2.4      -0.029      +8.1      n/a       0      n/a         n/a
+47    ECO, repair price, margin    6d7bee0              -0.0      -0.000      +7.0      0         0      175,638     27,330
+48    ECO, chains by clock gate    6d7bee0              +2.2      0           +9.4      0         0      169,501     26,814
+49    sign-off slack on run 48     6d7bee0              +3.8      0           +9.0      n/a       n/a    n/a         n/a
+50    ECO, late leaves fed higher  6d7bee0              -45.4     n/a         -0.1      n/a       n/a    169,386     n/a
+51    ECO, as 50 beyond 20 ps      6d7bee0              -37.9     n/a         +1.9      n/a       n/a    169,717     n/a
+52    ECO, leaf reach 80 um        6d7bee0              -0.8      n/a         +9.4      n/a       n/a    168,847     n/a
+53    ECO, no repair price         6d7bee0              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+54    tree, tree cells held        6d7bee0              -0.2      n/a         +9.1      n/a       n/a    n/a         n/a
+55    ECO, port offset at SS       6d7bee0              +2.0      n/a         +8.7      n/a       n/a    169,470     n/a
+56    ECO, port register buffers   6d7bee0              -5.4      n/a         +5.2      n/a       n/a    169,192     n/a
+57    ECO, tree skew bound 15      6d7bee0              -1.3      n/a         +2.3      n/a       n/a    168,808     n/a
+58    ECO, tree skew bound 20      6d7bee0              -1.3      n/a         +2.3      n/a       n/a    168,808     n/a
+59    ECO, tree skew bound 10      6d7bee0              -0.1      n/a         +8.8      0         0      169,052     n/a
+60    ECO aims 3 ps                6d7bee0              +3.5      0           +8.8      0         0      169,040     26,829
+61    whole sign-off on run 60     6d7bee0              +4.1      0           +8.0      n/a       0      164,586     26,699
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -104,3 +119,11 @@ Runs 33 to 46 are in the record "Thirty scan chains and the port clocks".
 Run 33 is the flow built again from commit 384d067 with run 29's figures;
 from run 35 on the layouts have 30 scan chains. Runs 36, 39 to 41 and 44 left
 no cell count, because the next run's build replaced them.
+
+Runs 47 to 61 are in the record "Closure: setup, port clocks and scan hold
+buffers". Runs 47 to 60 change only the flow (commits b5c7ff1 and 9f76e5d
+hold the kept changes); run 49 is the sign-off command's slack check alone,
+and the sign-off command's slack and electrical checks also ran on run 59
+(setup +0.7 ps, hold +8.0 ps). Run 53's figures were overwritten before they
+were read. Run 54 was stopped after the tree stage, whose figures equalled
+run 48's. Run 61 is the whole sign-off run by make signoff on a clean clone.
