@@ -267,9 +267,10 @@ early: place
 # WHOLE SIGN-OFF
 # Every stage to GDS and the views, the sign-off command on the result, then the own checks.
 # RECORD=--record writes the run's figures to runs/signoff.csv.
-# With nothing left in signoff/pending, the run also takes the release bars.
+# With nothing left in signoff/pending and no RECORD, the run takes the release bars instead: the
+# sign-off command refuses --record and --release together.
 SIGNOFF_CORES ?= 4
-RELEASE = $(if $(strip $(shell cat signoff/pending 2>/dev/null)),,--release)
+RELEASE = $(if $(strip $(RECORD) $(shell cat signoff/pending 2>/dev/null)),,--release)
 signoff: views routed_picture unit_picture congestion_picture clock_check
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE); command=$$?; \
 	    $(MAKE) checks checks_bad floorplan_check floorplan_check_bad bus_report bus_report_bad bus_report_bad_wire bus_report_bad_slack hold_buffers unit_size abutment abutment_bad; own=$$?; \
