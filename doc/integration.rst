@@ -17,8 +17,11 @@ Figures and their runs
 Every measured figure below names the run that produced it. The present
 figures come from run 60 (the layout, after the ECO) and run 61 (the whole
 sign-off run on it, by make signoff on a clean clone). Both are described in
-the record "Closure: setup, port clocks and scan hold buffers". When a new layout and sign-off run replace
-them, the tables below are refreshed from these sources:
+the record "Closure: setup, port clocks and scan hold buffers". Run 62, the
+release run on a clean clone of commit 8cc6c60, rebuilt the same layout and
+gave every one of these sign-off figures again (the record "Release 1.0:
+clean-checkout sign-off"). When a new layout and sign-off run replace them,
+the tables below are refreshed from these sources:
 
 ==========================================  =============================================
 figures                                     source

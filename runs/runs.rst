@@ -71,6 +71,7 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 59    ECO, tree skew bound 10      6d7bee0              -0.1      n/a         +8.8      0         0      169,052     n/a
 60    ECO aims 3 ps                6d7bee0              +3.5      0           +8.8      0         0      169,040     26,829
 61    whole sign-off on run 60     6d7bee0              +4.1      0           +8.0      n/a       0      164,586     26,699
+62    release sign-off, clean      6d7bee0              +4.1      0           +8.0      n/a       0      164,586     26,699
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -127,3 +128,7 @@ and the sign-off command's slack and electrical checks also ran on run 59
 (setup +0.7 ps, hold +8.0 ps). Run 53's figures were overwritten before they
 were read. Run 54 was stopped after the tree stage, whose figures equalled
 run 48's. Run 61 is the whole sign-off run by make signoff on a clean clone.
+
+Run 62 is the release run, make signoff with --release on a clean clone of
+commit 8cc6c60 on a new machine, in the record "Release 1.0: clean-checkout
+sign-off". It rebuilt run 60's layout and repeated run 61's figures.
