@@ -439,6 +439,102 @@ domain's about 34,860 flops give 29 chains of about 1,200, and hclk's 168 flops
 one chain. A chain never ends on a synchroniser's first stage. Clock gates are ICGx1 cells behind a
 clock_gate wrapper, with scan_en on the test enable.
 
+ECO 1: the status path
+----------------------
+
+Release 1.0 keeps the sticky STATUS bits in the core and sends a clear to the
+core with the next configuration transfer, and its AHB side shows whatever
+status copy it last took. A driver has to work around two outcomes of that:
+
+* An event after a write of 1 to its bit, but before the clear lands in the
+  core (up to 24 core cycles later), is cleared with it and lost.
+* After a core reset, a read returns the copy from before the reset,
+  CONFIG_LANDED included, until the first status transfer after the reset
+  lands (up to 24 core cycles after the reset ends).
+
+ECO 1 removes both in ``ahb_registers`` alone and is made on release 1.0's
+routed database. No port, pin or macro changes. The RTL change is the patch
+eco/rtl.patch, which make applies to a copy of the RTL.
+
+Events
+~~~~~~
+
+The tag error is a one-cycle pulse of the 680 ps clock, and a tag mismatch
+can come on consecutive returned beats, so neither a bare pulse nor a toggle
+may cross to the 2.0 ns hclk. Each event is held in the core instead:
+
+* The core keeps one pending bit for each event (``tag_error``,
+  ``framing_error``). An event sets it, and a status transfer that takes it
+  into the hold clears it in the same cycle, unless a new event comes in that
+  cycle. Every event therefore rides in exactly one status transfer.
+* The sticky bits move to the AHB side (``tag_error_sticky``,
+  ``framing_sticky``). A captured transfer sets each bit whose pending bit it
+  carries. A write of 1 clears the bit at the end of the write's data phase,
+  and a capture in that same hclk cycle wins.
+* Clears no longer ride the configuration transfer.
+
+So an event after the write's data phase always leaves its bit set, and so
+does an event that came before the write but had not yet been carried over.
+A clear clears only events that a read could have seen.
+
+Core reset notice
+~~~~~~~~~~~~~~~~~
+
+A core reset of one cycle lasts 680 ps, which a level synchronised into hclk
+misses about two times in three, so the reset reaches the AHB side by a
+four-phase handshake:
+
+* ``reset_request`` rises in the first cycle of a core reset and stays high
+  until the core, out of reset, sees ``reset_ack``. A reset while the
+  acknowledge of the last notice is still high is kept in ``reset_pending``
+  and asks again once the acknowledge has fallen.
+* On the AHB side, while the synchronised request is high, the status
+  handshake takes no capture, its acknowledge returns to 0, and status_seen
+  and both sticky bits are cleared. STATUS, CTU_COUNT and BAD_TAG then read
+  their reset values.
+* The core starts no status transfer from the start of the core reset until
+  the notice's handshake has ended. The first transfer after that sets
+  status_seen again.
+* The status hold keeps its value through the reset, because a capture of it
+  may be in flight. That capture lands inside the notice on the AHB side and
+  is dropped: its request toggled at least one core cycle before the notice
+  rose, both pass equal two-flop synchronisers, and the notice stays up for at
+  least one round trip of about 8 ns.
+
+The notice reaches the AHB side at most 4 core cycles and 3 hclk cycles
+after rst_n falls (10.7 ns), and status_seen is clear one hclk cycle later, so a read
+whose data phase starts 6 hclk cycles (12 ns) or more after rst_n falls
+returns the reset values, until the first status transfer started after the
+notice's handshake has landed. That transfer is sent after the core reset
+ends, and carries CONFIG_LANDED as the core has it then.
+
+Outcomes
+~~~~~~~~
+
+.. table:: Status outcomes before and after ECO 1
+
+   ========================================  ==================================  ==================================
+   case                                      release 1.0                         ECO 1
+   ========================================  ==================================  ==================================
+   event after a clear's write, before it    cleared with it                     bit stays set
+   lands in the core
+   event in the clear's own cycle            bit stays set (in the core cycle    bit stays set (capture in the
+                                             of landing)                         hclk cycle of the data phase)
+   read after rst_n falls                    copy from before the reset for up   reset values from 6 hclk cycles
+                                             to 24 core cycles after it ends     after the fall until the first
+                                                                                 transfer after the reset lands
+   hresetn alone, sticky bits                the core keeps them, read again     cleared; events that reach the
+                                             after the first transfer            AHB side after release set them
+   hresetn alone, CTU_COUNT and BAD_TAG      read 0 until the first transfer,    unchanged
+                                             then the core's values
+   ========================================  ==================================  ==================================
+
+Under hresetn alone, an event that the core recorded in the last status
+transfer before hresetn may be lost, because the core can send its next
+transfer over a hold that the AHB side never took, or may set its bit again
+after the release, because the AHB side takes the last hold again. Events
+from the release on always set their bits.
+
 Memories
 --------
 
