@@ -1,0 +1,226 @@
+--- a/rtl/ahb_registers.sv
++++ b/rtl/ahb_registers.sv
+@@ -152,10 +152,10 @@
+     assign status_clear_write = (data_write && data_index == STATUS) ? ahb_hwdata[1:0] : 2'b00;
+ 
+     // STATUS COPY
+-    logic        status_seen;              // a status transfer landed since the AHB reset
++    logic        status_seen;              // a status transfer landed since the last reset of either side
+     logic        landed_copy;
+-    logic        framing_copy;
+-    logic        tag_error_copy;
++    logic        framing_sticky;
++    logic        tag_error_sticky;
+     logic [15:0] bad_tag_copy;
+     logic [31:0] ctu_count_copy;
+ 
+@@ -169,7 +169,7 @@
+                 PICTURE_SIZE: ahb_hrdata = {8'd0, pic_height32, 9'd0, pic_width};
+                 LAMBDA:       ahb_hrdata[15:0] = lambda;
+                 MODE_COST:    ahb_hrdata[15:0] = mode_cost;
+-                STATUS:       ahb_hrdata = status_seen ? {23'd0, landed_copy, 6'd0, framing_copy, tag_error_copy} : '0;
++                STATUS:       ahb_hrdata = status_seen ? {23'd0, landed_copy, 6'd0, framing_sticky, tag_error_sticky} : '0;
+                 CTU_COUNT:    ahb_hrdata = status_seen ? ctu_count_copy : '0;
+                 BAD_TAG:      ahb_hrdata[15:0] = status_seen ? bad_tag_copy : '0;
+             endcase
+@@ -179,20 +179,17 @@
+     // CONFIGURATION TRANSFER, HCLK TO CLK
+ 
+     // Two-phase handshake: a new hold value goes out with a toggle of the request once the core
+-    // has echoed the previous toggle, so the hold is stable whenever the core samples it. Writes
+-    // of 1 to the sticky bits ride along and clear once, at the core's capture.
++    // has echoed the previous toggle, so the hold is stable whenever the core samples it.
+     logic        config_request;
+     logic        config_ack;
+     logic        config_request_synced;
+     logic        config_ack_synced;
+     logic        config_send;
+-    logic [1:0]  clear_pending;
+     logic [1:0]  hold_control;
+     logic [6:0]  hold_pic_width;
+     logic [7:0]  hold_pic_height32;
+     logic [15:0] hold_lambda;
+     logic [15:0] hold_mode_cost;
+-    logic [1:0]  hold_clear;
+ 
+     sync_2ff u_config_ack_sync (
+         .clk      (hclk),
+@@ -207,14 +204,8 @@
+     always_ff @(posedge hclk) begin
+         if (ahb_reset) begin
+             config_request <= 1'b0;
+-            clear_pending  <= '0;
+-            hold_clear     <= '0;
+         end else if (config_send) begin
+             config_request <= !config_request;
+-            clear_pending  <= status_clear_write;
+-            hold_clear     <= clear_pending;
+-        end else begin
+-            clear_pending  <= clear_pending | status_clear_write;
+         end
+     end
+ 
+@@ -231,7 +222,6 @@
+     // CORE CAPTURE
+     logic       config_capture;
+     logic       config_clk;
+-    logic [1:0] status_clear;
+ 
+     sync_2ff u_config_request_sync (
+         .clk      (clk),
+@@ -240,7 +230,6 @@
+     );
+ 
+     assign config_capture = !core_reset && config_request_synced != config_ack;
+-    assign status_clear   = config_capture ? hold_clear : 2'b00;
+ 
+     always_ff @(posedge clk) begin
+         if (core_reset) begin
+@@ -270,13 +259,15 @@
+ 
+     // CORE STATUS
+ 
+-    // An event wins over a clear in the same cycle. The pass count takes its pulse a cycle late,
++    // An event stays pending in the core until a status transfer has taken it, so none is lost
++    // between transfers and none is counted twice. The pass count takes its pulse a cycle late,
+     // which leaves the whole cycle to its carry chain.
+     logic        tag_error;
+     logic        framing_error;
+     logic [15:0] bad_tag;
+     logic [31:0] ctu_count;
+     logic        pass_counted;
++    logic        status_send;
+ 
+     always_ff @(posedge clk) begin
+         if (core_reset) begin
+@@ -287,8 +278,8 @@
+             pass_counted  <= 1'b0;
+         end else begin
+             pass_counted  <= ctu_pass_done;
+-            tag_error     <= tag_error_event || (tag_error && !status_clear[0]);
+-            framing_error <= framing_error_event || (framing_error && !status_clear[1]);
++            tag_error     <= tag_error_event || (tag_error && !status_send);
++            framing_error <= framing_error_event || (framing_error && !status_send);
+             if (tag_error_event) begin
+                 bad_tag <= {tag_error_received, tag_error_expected};
+             end
+@@ -298,13 +289,57 @@
+         end
+     end
+ 
++    // CORE RESET NOTICE, CLK TO HCLK
++
++    // Four-phase handshake. The request rises in the first cycle of a core reset and stays up until
++    // the AHB side has acknowledged it after the reset, so a reset of one core cycle is seen. A
++    // reset while the acknowledge is still returning waits for it to fall and asks again.
++    logic reset_request;
++    logic reset_pending;
++    logic reset_ack;
++    logic reset_request_synced;
++    logic reset_ack_synced;
++    logic reset_idle;
++
++    sync_2ff u_reset_ack_sync (
++        .clk      (clk),
++        .data_in  (reset_ack),
++        .data_out (reset_ack_synced)
++    );
++
++    assign reset_idle = !reset_request && !reset_pending && !reset_ack_synced;
++
++    always_ff @(posedge clk) begin
++        if (core_reset) begin
++            reset_request <= reset_request || !reset_ack_synced;
++        end else if (!reset_request && !reset_ack_synced) begin
++            reset_request <= reset_pending;
++        end else if (reset_request && reset_ack_synced) begin
++            reset_request <= 1'b0;
++        end
++        reset_pending <= !reset_request && reset_ack_synced && (core_reset || reset_pending);
++    end
++
++    sync_2ff u_reset_request_sync (
++        .clk      (hclk),
++        .data_in  (reset_request),
++        .data_out (reset_request_synced)
++    );
++
++    always_ff @(posedge hclk) begin
++        if (ahb_reset) begin
++            reset_ack <= 1'b0;
++        end else begin
++            reset_ack <= reset_request_synced;
++        end
++    end
++
+     // STATUS TRANSFER, CLK TO HCLK
+ 
+     logic        status_request;
+     logic        status_ack;
+     logic        status_request_synced;
+     logic        status_ack_synced;
+-    logic        status_send;
+     logic        hold_landed;
+     logic        hold_framing;
+     logic        hold_tag_error;
+@@ -317,10 +352,12 @@
+         .data_out (status_ack_synced)
+     );
+ 
+-    assign status_send = !core_reset && status_ack_synced == status_request;
++    // No transfer starts until the reset notice has been acknowledged and has fallen again, so
++    // the first one after a core reset finds the AHB side ready to take it. The hold is left as
++    // it is during a core reset, since a capture may still be in flight; the AHB side drops that
++    // capture instead.
++    assign status_send = !core_reset && reset_idle && status_ack_synced == status_request;
+ 
+-    // Mirror of the configuration side: a core reset drops the request and freezes the hold, so
+-    // the AHB side reads the cleared bits after the first transfer that follows the reset.
+     always_ff @(posedge clk) begin
+         if (core_reset) begin
+             status_request <= 1'b0;
+@@ -349,12 +386,12 @@
+         .data_out (status_request_synced)
+     );
+ 
+-    assign status_capture = !ahb_reset && status_request_synced != status_ack;
++    assign status_capture = !ahb_reset && !reset_request_synced && status_request_synced != status_ack;
+ 
+-    // The copy itself has no reset: until the first transfer after an AHB reset the registers
+-    // read as their reset value of 0 through status_seen.
++    // While the core reset notice is up, every status register reads its reset value and no
++    // capture is taken, so no copy from before the reset shows after it.
+     always_ff @(posedge hclk) begin
+-        if (ahb_reset) begin
++        if (ahb_reset || reset_request_synced) begin
+             status_ack  <= 1'b0;
+             status_seen <= 1'b0;
+         end else if (status_capture) begin
+@@ -363,6 +400,18 @@
+         end
+     end
+ 
++    // The sticky bits live on this side. A write of 1 clears a bit at the end of its data phase,
++    // and an event that a capture brings in the same cycle wins.
++    always_ff @(posedge hclk) begin
++        if (ahb_reset || reset_request_synced) begin
++            tag_error_sticky <= 1'b0;
++            framing_sticky   <= 1'b0;
++        end else begin
++            tag_error_sticky <= (status_capture && hold_tag_error) || (tag_error_sticky && !status_clear_write[0]);
++            framing_sticky   <= (status_capture && hold_framing) || (framing_sticky && !status_clear_write[1]);
++        end
++    end
++
+     clock_gate u_status_gate (
+         .clk         (hclk),
+         .enable      (status_capture),
+@@ -372,8 +421,6 @@
+ 
+     always_ff @(posedge status_clk) begin
+         landed_copy    <= hold_landed;
+-        framing_copy   <= hold_framing;
+-        tag_error_copy <= hold_tag_error;
+         bad_tag_copy   <= hold_bad_tag;
+         ctu_count_copy <= hold_ctu_count;
+     end
