@@ -60,8 +60,12 @@ $(STITCHED_NETLIST): place flow/write_netlist.tcl
 	@mkdir -p $(CHECKS)
 	FROM_DB=$(BUILD)/scan_stitch/scan_stitch.odb VERILOG=$@ $(call layout_cmd,flow/write_netlist.tcl) > $(CHECKS)/write_netlist.log
 
-scan_shift: $(STITCHED_NETLIST)
-	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(STITCHED_NETLIST) --out $(CHECKS)/scan_shift
+# The stitched netlist, and the final one with the tree stage's and the ECO's hold buffers.
+scan_shift: $(STITCHED_NETLIST) final
+	@status=0; \
+	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(STITCHED_NETLIST) --out $(CHECKS)/scan_shift || status=1; \
+	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(FINAL_NETLIST) --out $(CHECKS)/scan_shift_final || status=1; \
+	exit $$status
 
 # The bad input is the stitched netlist with one flop's scan input left open.
 scan_shift_bad: $(STITCHED_NETLIST)
