@@ -154,9 +154,12 @@ Access rules:
   or HEIGHT32 outside its range gets the two-cycle ERROR response and changes
   nothing. Reads of bits not listed return 0, and writes to them are ignored.
 * IDLE and BUSY transfers get a zero-wait OKAY response.
-* STATUS, CTU_COUNT and BAD_TAG are kept in the core clock domain and read
-  from a copy on the AHB side. A write of 1 to a sticky bit of STATUS sends a
-  clear to the core. Only rst_n clears BAD_TAG.
+* CTU_COUNT, BAD_TAG and CONFIG_LANDED are kept in the core clock domain and
+  read from a copy on the AHB side. The sticky bits of STATUS are kept on the
+  AHB side, and the core's events reach them with the status transfer. A
+  write of 1 to a sticky bit clears it at the end of the write's data phase.
+  Only rst_n clears BAD_TAG. (Release 1.0 kept the sticky bits in the core and
+  sent a clear there; section Status gives its rules.)
 * A write to a configuration register reaches the core with a configuration
   transfer, and the core uses it from its next CTU start (the picture size
   from the next picture start). Section Requests that meet gives the timing.
@@ -227,8 +230,10 @@ its release is synchronous to hclk. Each reset leaves the other side running.
                            that was waiting is dropped without a transfer
    ahb_*                   not disturbed: the registers keep their values   as before
                            and every access is answered
-   STATUS, CTU_COUNT,      read the copy from before the reset,             read the cleared values within 24 core cycles;
-   BAD_TAG                 CONFIG_LANDED included                           CONFIG_LANDED then follows the landing
+   STATUS, CTU_COUNT,      read their reset values from 6 hclk cycles       read their reset values until the first status
+   BAD_TAG                 after rst_n falls; events are not recorded       transfer after the reset lands (within 24 core
+                                                                            cycles of the end of the core reset's notice);
+                                                                            CONFIG_LANDED then follows the landing
    ======================  ===============================================  ================================================
 
 .. table:: hresetn alone
@@ -242,8 +247,11 @@ its release is synchronous to hclk. Each reset leaves the other side running.
    registers               reset values; no configuration transfer runs,    the reset values reach the core within 24 core
                            and the core keeps its last configuration        cycles and apply from its next CTU start (the
                                                                             picture size from the next picture start)
-   STATUS, CTU_COUNT,      no read is taken                                 read 0 until the first status transfer lands,
-   BAD_TAG                                                                  within 24 core cycles; the core kept its values
+   STATUS, CTU_COUNT,      no read is taken; the sticky bits are cleared    read 0 until the first status transfer lands,
+   BAD_TAG                                                                  within 24 core cycles; the core kept CTU_COUNT
+                                                                            and BAD_TAG; events set the sticky bits again
+                                                                            as they arrive (see Status for events near
+                                                                            hresetn)
    src_*, mode_*, xfm_*,   not disturbed                                    not disturbed
    dbk_*, ent_*
    ======================  ===============================================  ================================================
@@ -253,10 +261,16 @@ registers' power-up state, so a neighbour ignores the streams and the
 transform link until then. The testbench's neighbour model does so from the
 fourth clk edge with rst_n low.
 
-Note that a master which releases rst_n and polls CONFIG_LANDED can read the
-copy from before the reset, with the bit set, for up to 24 core cycles after
-the core reset ends. It should wait that long after releasing rst_n before
-it counts on the bit.
+A master that releases rst_n and polls CONFIG_LANDED reads it clear from 6
+hclk cycles after rst_n fell until the core, out of reset, has sent a status
+transfer, so a set bit always comes from after the reset.
+
+Release 1.0, without ECO 1 (intra_sao specification, ECO 1: the status path),
+differs in STATUS, CTU_COUNT and BAD_TAG. During a core reset and for up to
+24 core cycles after it ends they read the copy from before the reset,
+CONFIG_LANDED included, so a master should wait that long after releasing
+rst_n before it counts on the bit. Under hresetn alone the core keeps its
+sticky bits, and they read set again after the first status transfer.
 
 Requests that meet
 ------------------
@@ -308,12 +322,27 @@ AHB side as a whole by the status transfer, which also runs all the time.
   follows a change in the core within 24 core cycles (the bench's runs saw at
   most 16). A read in the hclk cycle in which a copy lands returns the old or
   the new copy, in free order.
-* A clear (a write of 1 to a sticky bit) reaches the core with a configuration
-  transfer, within 24 core cycles of the write. An event in the same core
-  cycle as the clear wins, and the bit stays set. Events after the write but
-  before the clear lands are cleared with it.
+* Each event of the core (a tag mismatch, a framing error) is held in the
+  core until a status transfer takes it, and sets its sticky bit on the AHB
+  side when that transfer lands. Mismatches on consecutive core cycles set
+  the bit like one.
+* A clear (a write of 1 to a sticky bit) takes effect at the end of the
+  write's data phase. An event that lands in that same hclk cycle wins, and
+  the bit stays set. An event in the core after the data phase always leaves
+  the bit set, and so does one from before the write that had not yet
+  landed. A clear never loses an event that a read could not have seen.
+* A core reset clears the sticky bits and the copies on the AHB side, as
+  section Resets at the ports gives.
+* Under hresetn alone, an event that the core recorded in the last status
+  transfer before hresetn may be lost, or may set its bit once more after the
+  release. Every event from the release on sets its bit.
 * BAD_TAG holds the expected and the received tag of the latest mismatch, and
   a clear of TAG_ERROR leaves it.
+
+In release 1.0 the sticky bits are kept in the core. A clear reaches the core
+with a configuration transfer, within 24 core cycles of the write. An event
+in the same core cycle as the clear wins, and the bit stays set. Events after
+the write but before the clear lands are cleared with it.
 
 Store halves
 ~~~~~~~~~~~~
