@@ -231,8 +231,8 @@ its release is synchronous to hclk. Each reset leaves the other side running.
    ahb_*                   not disturbed: the registers keep their values   as before
                            and every access is answered
    STATUS, CTU_COUNT,      read their reset values from 6 hclk cycles       read their reset values until the first status
-   BAD_TAG                 after rst_n falls; events are not recorded       transfer after the reset lands (within 24 core
-                                                                            cycles of the end of the core reset's notice);
+   BAD_TAG                 after rst_n falls; events are not recorded       transfer after the reset lands, within 43 core
+                                                                            cycles of the end of the core reset;
                                                                             CONFIG_LANDED then follows the landing
    ======================  ===============================================  ================================================
 
@@ -249,12 +249,14 @@ its release is synchronous to hclk. Each reset leaves the other side running.
                                                                             picture size from the next picture start)
    STATUS, CTU_COUNT,      no read is taken; the sticky bits are cleared    read 0 until the first status transfer lands,
    BAD_TAG                                                                  within 24 core cycles; the core kept CTU_COUNT
-                                                                            and BAD_TAG; events set the sticky bits again
-                                                                            as they arrive (see Status for events near
-                                                                            hresetn)
+                                                                            and BAD_TAG; events not yet taken before or
+                                                                            during hresetn set the sticky bits
    src_*, mode_*, xfm_*,   not disturbed                                    not disturbed
    dbk_*, ent_*
    ======================  ===============================================  ================================================
+
+At power-up rst_n must be held low for at least 16 core cycles while hclk
+runs (intra_sao specification, ECO 1: the status path).
 
 Before the core's first reset has acted, every clk output carries the
 registers' power-up state, so a neighbour ignores the streams and the
@@ -333,9 +335,8 @@ AHB side as a whole by the status transfer, which also runs all the time.
   landed. A clear never loses an event that a read could not have seen.
 * A core reset clears the sticky bits and the copies on the AHB side, as
   section Resets at the ports gives.
-* Under hresetn alone, an event that the core recorded in the last status
-  transfer before hresetn may be lost, or may set its bit once more after the
-  release. Every event from the release on sets its bit.
+* hresetn clears the sticky bits. Events that had not yet reached them when
+  hresetn was asserted, and events during it, set them after the release.
 * BAD_TAG holds the expected and the received tag of the latest mismatch, and
   a clear of TAG_ERROR leaves it.
 

@@ -475,7 +475,9 @@ may cross to the 2.0 ns hclk. Each event is held in the core instead:
 
 So an event after the write's data phase always leaves its bit set, and so
 does an event that came before the write but had not yet been carried over.
-A clear clears only events that a read could have seen.
+A clear clears only events that had reached the AHB side by the end of its
+data phase. (One that lands at the end of the write's own address phase is
+cleared unseen, since it can be read only in that data phase.)
 
 Core reset notice
 ~~~~~~~~~~~~~~~~~
@@ -484,17 +486,21 @@ A core reset of one cycle lasts 680 ps, which a level synchronised into hclk
 misses about two times in three, so the reset reaches the AHB side by a
 four-phase handshake:
 
-* ``reset_request`` rises in the first cycle of a core reset and stays high
-  until the core, out of reset, sees ``reset_ack``. A reset while the
-  acknowledge of the last notice is still high is kept in ``reset_pending``
-  and asks again once the acknowledge has fallen.
+* ``reset_request`` is high through a core reset and stays high until the
+  core, out of reset, sees ``reset_ack``. ``reset_ack`` follows the
+  synchronised request on hclk and is not reset by hresetn, so the notice
+  runs through an AHB reset.
 * On the AHB side, while the synchronised request is high, the status
-  handshake takes no capture, its acknowledge returns to 0, and status_seen
-  and both sticky bits are cleared. STATUS, CTU_COUNT and BAD_TAG then read
-  their reset values.
+  handshake takes no capture, its acknowledge returns to 0 (the core's
+  request is 0 after its reset), and status_seen and both sticky bits are
+  cleared. STATUS, CTU_COUNT and BAD_TAG then read their reset values.
 * The core starts no status transfer from the start of the core reset until
-  the notice's handshake has ended. The first transfer after that sets
-  status_seen again.
+  the notice's handshake has ended (request and acknowledge both low). The
+  first transfer after that sets status_seen again.
+* A core reset while the acknowledge is still high needs no new notice, and
+  may not be seen by the AHB side at all: no status transfer has run since
+  the last notice cleared status_seen, so nothing from before the new reset
+  can show.
 * The status hold keeps its value through the reset, because a capture of it
   may be in flight. That capture lands inside the notice on the AHB side and
   is dropped: its request toggled at least one core cycle before the notice
@@ -502,11 +508,37 @@ four-phase handshake:
   least one round trip of about 8 ns.
 
 The notice reaches the AHB side at most 4 core cycles and 3 hclk cycles
-after rst_n falls (10.7 ns), and status_seen is clear one hclk cycle later, so a read
-whose data phase starts 6 hclk cycles (12 ns) or more after rst_n falls
-returns the reset values, until the first status transfer started after the
-notice's handshake has landed. That transfer is sent after the core reset
-ends, and carries CONFIG_LANDED as the core has it then.
+after rst_n falls (8.7 ns), and status_seen is clear one hclk cycle later
+(10.7 ns), so a read whose data phase starts 6 hclk cycles (12 ns) or more
+after rst_n falls returns the reset values, until the first status transfer
+started after the notice's handshake has landed. That transfer is sent after
+the core reset ends, and carries CONFIG_LANDED as the core has it then. (A
+reset while the acknowledge is still high keeps status_seen clear from the
+earlier notice, so the read bound holds there too.)
+
+The handshake costs time after a core reset. Each leg of the notice takes
+up to 3 hclk and 3 core cycles with a metastable first stage, and the first
+transfer after it up to 3 hclk cycles more, so the status copy returns within
+43 core cycles (29 ns) of the end of the core reset, against 24 before ECO 1
+and 16 in normal running. Reads in between return the reset values, never
+an old copy.
+
+At power-up rst_n must be low for at least 16 core cycles while hclk runs,
+so that the notice and both acknowledges start from known values. Silicon
+from any start state recovers after one notice, but a four-state simulation
+with shorter overlap keeps the notice unknown.
+
+Configuration capture under a short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 resets ``config_ack`` to 0 with the core. If the core reset is
+shorter than the configuration handshake's round trip, the AHB side can see
+the acknowledge it was waiting for just before the reset, load a new hold,
+and have the core, out of reset, capture that hold in the cycles in which it
+changes, so a LAMBDA or PICTURE_SIZE word could mix old and new bits. ECO 1
+lets ``config_ack`` follow the synchronised request through a core reset
+without a capture. The next transfer after the reset is then captured as
+any other, with its hold stable, and ``config_ready`` rises with it.
 
 Outcomes
 ~~~~~~~~
@@ -523,17 +555,18 @@ Outcomes
    read after rst_n falls                    copy from before the reset for up   reset values from 6 hclk cycles
                                              to 24 core cycles after it ends     after the fall until the first
                                                                                  transfer after the reset lands
-   hresetn alone, sticky bits                the core keeps them, read again     cleared; events that reach the
-                                             after the first transfer            AHB side after release set them
+   hresetn alone, sticky bits                the core keeps them, read again     cleared; every event not yet
+                                             after the first transfer            taken by the AHB side sets its
+                                                                                 bit after the release
    hresetn alone, CTU_COUNT and BAD_TAG      read 0 until the first transfer,    unchanged
                                              then the core's values
    ========================================  ==================================  ==================================
 
-Under hresetn alone, an event that the core recorded in the last status
-transfer before hresetn may be lost, because the core can send its next
-transfer over a hold that the AHB side never took, or may set its bit again
-after the release, because the AHB side takes the last hold again. Events
-from the release on always set their bits.
+Under hresetn alone the status handshake only pauses: the AHB side takes no
+capture while hresetn is low, the core waits with its hold, and events
+collect in the pending bits. After the release the waiting hold is taken,
+then the pending events, so no event is lost or counted twice. Events that
+had already reached the sticky bits are cleared by hresetn.
 
 Size of the ECO
 ~~~~~~~~~~~~~~~

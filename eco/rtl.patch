@@ -68,15 +68,22 @@
  
      sync_2ff u_config_request_sync (
          .clk      (clk),
-@@ -240,7 +230,6 @@
+@@ -240,11 +230,12 @@
      );
  
      assign config_capture = !core_reset && config_request_synced != config_ack;
 -    assign status_clear   = config_capture ? hold_clear : 2'b00;
  
++    // During a core reset the acknowledge follows the request without a capture. Reset to 0
++    // instead, it could ask for a capture just as the AHB side loads a new hold.
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -270,13 +259,15 @@
+-            config_ack   <= 1'b0;
++            config_ack   <= config_request_synced;
+             config_ready <= 1'b0;
+         end else if (config_capture) begin
+             config_ack   <= config_request_synced;
+@@ -270,13 +261,15 @@
  
      // CORE STATUS
  
@@ -93,7 +100,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -287,8 +278,8 @@
+@@ -287,8 +280,8 @@
              pass_counted  <= 1'b0;
          end else begin
              pass_counted  <= ctu_pass_done;
@@ -104,17 +111,17 @@
              if (tag_error_event) begin
                  bad_tag <= {tag_error_received, tag_error_expected};
              end
-@@ -298,13 +289,57 @@
+@@ -298,13 +291,51 @@
          end
      end
  
 +    // CORE RESET NOTICE, CLK TO HCLK
 +
-+    // Four-phase handshake. The request rises in the first cycle of a core reset and stays up until
-+    // the AHB side has acknowledged it after the reset, so a reset of one core cycle is seen. A
-+    // reset while the acknowledge is still returning waits for it to fall and asks again.
++    // Four-phase handshake. The request is up through a core reset and stays up until the AHB
++    // side has acknowledged it, so a reset of one core cycle is seen. A reset while the
++    // acknowledge is still returning needs no new notice, because no status transfer has run
++    // since the last one.
 +    logic reset_request;
-+    logic reset_pending;
 +    logic reset_ack;
 +    logic reset_request_synced;
 +    logic reset_ack_synced;
@@ -126,17 +133,14 @@
 +        .data_out (reset_ack_synced)
 +    );
 +
-+    assign reset_idle = !reset_request && !reset_pending && !reset_ack_synced;
++    assign reset_idle = !reset_request && !reset_ack_synced;
 +
 +    always_ff @(posedge clk) begin
 +        if (core_reset) begin
-+            reset_request <= reset_request || !reset_ack_synced;
-+        end else if (!reset_request && !reset_ack_synced) begin
-+            reset_request <= reset_pending;
-+        end else if (reset_request && reset_ack_synced) begin
++            reset_request <= 1'b1;
++        end else if (reset_ack_synced) begin
 +            reset_request <= 1'b0;
 +        end
-+        reset_pending <= !reset_request && reset_ack_synced && (core_reset || reset_pending);
 +    end
 +
 +    sync_2ff u_reset_request_sync (
@@ -145,12 +149,9 @@
 +        .data_out (reset_request_synced)
 +    );
 +
++    // Not reset by hresetn, so the notice runs through an AHB reset.
 +    always_ff @(posedge hclk) begin
-+        if (ahb_reset) begin
-+            reset_ack <= 1'b0;
-+        end else begin
-+            reset_ack <= reset_request_synced;
-+        end
++        reset_ack <= reset_request_synced;
 +    end
 +
      // STATUS TRANSFER, CLK TO HCLK
@@ -163,7 +164,7 @@
      logic        hold_landed;
      logic        hold_framing;
      logic        hold_tag_error;
-@@ -317,10 +352,12 @@
+@@ -317,10 +348,12 @@
          .data_out (status_ack_synced)
      );
  
@@ -179,7 +180,7 @@
      always_ff @(posedge clk) begin
          if (core_reset) begin
              status_request <= 1'b0;
-@@ -349,12 +386,12 @@
+@@ -349,20 +382,40 @@
          .data_out (status_request_synced)
      );
  
@@ -189,14 +190,25 @@
 -    // The copy itself has no reset: until the first transfer after an AHB reset the registers
 -    // read as their reset value of 0 through status_seen.
 +    // While the core reset notice is up, every status register reads its reset value and no
-+    // capture is taken, so no copy from before the reset shows after it.
++    // capture is taken, so no copy from before the reset shows after it. The acknowledge returns
++    // to 0 with the core's request. hresetn leaves it alone, so the handshake only pauses during
++    // an AHB reset and no hold is taken twice or skipped.
      always_ff @(posedge hclk) begin
 -        if (ahb_reset) begin
+-            status_ack  <= 1'b0;
++        if (reset_request_synced) begin
++            status_ack <= 1'b0;
++        end else if (status_capture) begin
++            status_ack <= status_request_synced;
++        end
++    end
++
++    always_ff @(posedge hclk) begin
 +        if (ahb_reset || reset_request_synced) begin
-             status_ack  <= 1'b0;
              status_seen <= 1'b0;
          end else if (status_capture) begin
-@@ -363,6 +400,18 @@
+-            status_ack  <= status_request_synced;
+             status_seen <= 1'b1;
          end
      end
  
@@ -215,7 +227,7 @@
      clock_gate u_status_gate (
          .clk         (hclk),
          .enable      (status_capture),
-@@ -372,8 +421,6 @@
+@@ -372,8 +425,6 @@
  
      always_ff @(posedge status_clk) begin
          landed_copy    <= hold_landed;
