@@ -120,6 +120,8 @@ module intra_sao_tb;
     int corrupt_unit = -1;
     int missing_unit = -1;
     int spurious_unit = -1;
+    int altered_from = -1;               // returned beats sampled in these cycles carry an altered tag
+    int altered_to = -1;
     int neighbor_failures;
     int units_taken;
 
@@ -135,6 +137,8 @@ module intra_sao_tb;
         .corrupt_unit   (corrupt_unit),
         .missing_unit   (missing_unit),
         .spurious_unit  (spurious_unit),
+        .altered_from   (altered_from),
+        .altered_to     (altered_to),
         .failures       (neighbor_failures),
         .units_taken    (units_taken)
     );
@@ -422,6 +426,11 @@ module intra_sao_tb;
     int framing_extra_ctu = -1;          // CTU with src_last also high on beat 100
     int framing_missing_ctu = -1;        // CTU with src_last low on its last beat
     int src_pause_at = 1 << 30;          // no source beat at or past this index is offered
+    int src_timed_first = -1;            // beats offered with src_last high, each from its cycle on
+    int src_timed_count = 0;
+    int src_timed_cycle [0:3];
+
+    initial for (int i = 0; i < 4; i++) src_timed_cycle[i] = 0;
     logic [31:0] src_random = 32'h1;
 
     always @(posedge clk) begin
@@ -433,14 +442,17 @@ module intra_sao_tb;
             if (src_valid && src_ready) src_next++;
             if (!(src_valid && !src_ready)) begin
                 logic gap;
+                logic timed;
                 src_random = next_random(src_random);
                 gap = stalls && src_random[3:0] < 4'd4;
+                timed = src_next >= src_timed_first && src_next < src_timed_first + src_timed_count;
                 if (src_next < n_ctus * 384 && src_next < src_pause_at && !gap
-                    && (src_next % 384 != 383 || config_done >= src_next / 384)) begin
+                    && (src_next % 384 != 383 || config_done >= src_next / 384)
+                    && (!timed || cycle + 1 >= src_timed_cycle[src_next - src_timed_first])) begin
                     src_valid <= 1'b1;
                     src_data <= source_mem[src_next];
                     src_last <= src_next % 384 == 383 ? src_next / 384 != framing_missing_ctu :
-                                src_next % 384 == 100 && src_next / 384 == framing_extra_ctu;
+                                (src_next % 384 == 100 && src_next / 384 == framing_extra_ctu) || timed;
                 end else begin
                     src_valid <= 1'b0;
                 end
@@ -495,6 +507,8 @@ module intra_sao_tb;
     logic ent_long_done = 1'b0;
 
     logic dbk_pause = 1'b0;              // holds dbk_ready low outside the stalls run
+    logic dbk_stall = 1'b0;              // the same, for the passes held behind a stalled port
+    logic ent_stall = 1'b0;
 
     // In the rows run the last dbk beats of CTU 1 wait until all its entropy words are taken, so that the
     // entropy stream ends its pass first.
@@ -516,7 +530,8 @@ module intra_sao_tb;
 
     always @(posedge clk) begin
         if (!stalls) begin
-            dbk_ready <= !dbk_pause && !tail_hold;
+            dbk_ready <= !dbk_pause && !tail_hold && !dbk_stall;
+            ent_ready <= !ent_stall;
         end else begin
             if (dbk_valid === 1'b1 && dbk_ready && dbk_last) sink_dbk_ctu++;
             if (ent_valid === 1'b1 && ent_ready) sink_entropy_words++;
@@ -573,6 +588,10 @@ module intra_sao_tb;
     int src_accepted = 0;
     int mode_accepted = 0;
     int a_cycle [0:MAX_CTUS-1];          // last source beat of CTU k accepted
+    int src_timed_accepted [0:3];
+    int third_beat_cycle [0:MAX_CTUS-1];
+
+    initial for (int i = 0; i < 4; i++) src_timed_accepted[i] = -1;
     int m_cycle [0:MAX_CTUS-1];          // 16th mode word of CTU k accepted
     realtime first_accept_time = 0;
     logic first_accept_seen = 1'b0;
@@ -623,6 +642,9 @@ module intra_sao_tb;
         end else if (monitor_on) begin
             if (src_valid && src_ready === 1'b1) begin
                 if (src_accepted % 384 == 383) a_cycle[src_accepted / 384] = cycle;
+                if (src_accepted % 384 == 2) third_beat_cycle[src_accepted / 384] = cycle;
+                if (src_accepted >= src_timed_first && src_accepted < src_timed_first + src_timed_count)
+                    src_timed_accepted[src_accepted - src_timed_first] = cycle;
                 src_accepted++;
                 if (!first_accept_seen) first_accept_time = $realtime;
                 first_accept_seen = 1'b1;
@@ -639,6 +661,8 @@ module intra_sao_tb;
     // OUTPUT STREAMS
     int dbk_last_cycle [0:MAX_CTUS-1];
     int entropy_last_cycle [0:MAX_CTUS-1];
+    int dbk_offer_cycle [0:MAX_CTUS-1];  // first cycle with a dbk beat of CTU k offered
+    int entropy_offer_cycle [0:MAX_CTUS-1];
     int last_progress = 0;
     logic dbk_held = 1'b0;
     logic ent_held = 1'b0;
@@ -657,6 +681,8 @@ module intra_sao_tb;
             for (int k = 0; k < MAX_CTUS; k++) begin
                 dbk_last_cycle[k] = -1;
                 entropy_last_cycle[k] = -1;
+                dbk_offer_cycle[k] = -1;
+                entropy_offer_cycle[k] = -1;
             end
         end else if (monitor_on && !core_quiet) begin
 
@@ -680,6 +706,7 @@ module intra_sao_tb;
                 fail($sformatf("dbk beat %0d changed or withdrawn before it was accepted", dbk_index));
             if (dbk_valid === 1'b1) begin
                 if ($isunknown({dbk_last, dbk_data})) fail("dbk beat with unknown bits");
+                if (dbk_ctu < n_ctus && dbk_offer_cycle[dbk_ctu] < 0) dbk_offer_cycle[dbk_ctu] = cycle;
                 if (dbk_ready) begin
                     last_progress = cycle;
                     if (dbk_index >= n_dbk)
@@ -705,6 +732,7 @@ module intra_sao_tb;
                 fail($sformatf("entropy word %0d changed or withdrawn before it was accepted", entropy_index));
             if (ent_valid === 1'b1) begin
                 if ($isunknown(ent_data)) fail("entropy word with unknown bits");
+                if (entropy_ctu < n_ctus && entropy_offer_cycle[entropy_ctu] < 0) entropy_offer_cycle[entropy_ctu] = cycle;
                 if (ent_ready) begin
                     last_progress = cycle;
                     if (entropy_index >= n_entropy)
@@ -1097,6 +1125,7 @@ module intra_sao_tb;
 
     task automatic errors_sequence();
         logic [31:0] data;
+        int landing;
 
         // a stray returned beat is ignored
         $display("stray returned beat after unit 2");
@@ -1109,6 +1138,13 @@ module intra_sao_tb;
         wait (src_accepted >= 384);
         wait_cycles(60);
         await_status(32'h2, 32'h2, "src_last low on the 384th beat");
+        write_register(STATUS, 32'h2);
+        wait_cycles(60);
+        read_status(32'h2, 32'h0);
+
+        // clears of SOURCE_FRAMING against events, with CTU 1's first beats
+        framing_landing_sweep(landing);
+        if (landing >= 0) framing_clear_in_flight(landing);
         write_register(STATUS, 32'h2);
         wait_cycles(60);
         read_status(32'h2, 32'h0);
@@ -1142,6 +1178,353 @@ module intra_sao_tb;
         u_ahb.check(PICTURE_SIZE, 32'hffffffff, shadow_size);
         u_ahb.check(LAMBDA, 32'hffffffff, shadow_lambda);
         u_ahb.release_bus();
+    endtask
+
+    // STICKY STATUS AROUND A CLEAR
+    // An offset counts core cycles from the write of a STATUS clear to an event at the ports, 0 being the first clk
+    // edge after the write's data phase. The clear lands in the core at an offset from LANDING_FIRST to LANDING_LAST,
+    // the same for every write on the grid below. An event at or after the landing leaves its bit set, and an
+    // earlier one is cleared with it. The clear goes with a transfer that takes its copy at a later hclk edge than
+    // the write, so no landing meets an event at offset 0.
+    localparam int LANDING_FIRST = 1;
+    localparam int LANDING_LAST = 24;
+    localparam int SWEEP_FIRST = LANDING_FIRST - 3;
+    localparam int SWEEP_LENGTH = LANDING_LAST - LANDING_FIRST + 6;
+
+    function automatic logic sticky_kept(input int last_event, input int landing);
+        return last_event >= landing;
+    endfunction
+
+    // The landing that gives every outcome of a sweep, or -1 when none does.
+    function automatic int landing_of(input logic [SWEEP_LENGTH-1:0] kept);
+        for (int landing = LANDING_FIRST; landing <= LANDING_LAST; landing++) begin
+            logic fits;
+            fits = 1'b1;
+            for (int i = 0; i < SWEEP_LENGTH; i++)
+                if (kept[i] !== sticky_kept(SWEEP_FIRST + i, landing)) fits = 1'b0;
+            if (fits) return landing;
+        end
+        return -1;
+    endfunction
+
+    task automatic judge_sweep(input string name, input logic [SWEEP_LENGTH-1:0] kept, output int landing);
+        string outcomes;
+        outcomes = "";
+        for (int i = 0; i < SWEEP_LENGTH; i++) outcomes = {outcomes, kept[i] ? "1" : "0"};
+        landing = landing_of(kept);
+        if (landing < 0)
+            fail($sformatf("%s: bits kept at offsets %0d to %0d are %s, which no landing from %0d to %0d gives", name,
+                           SWEEP_FIRST, SWEEP_FIRST + SWEEP_LENGTH - 1, outcomes, LANDING_FIRST, LANDING_LAST));
+        else
+            $display("%s: bit kept from offset %0d on (offsets %0d to %0d give %s)", name, landing, SWEEP_FIRST,
+                     SWEEP_FIRST + SWEEP_LENGTH - 1, outcomes);
+    endtask
+
+    // STATUS WRITES ON A GRID
+    // 34 hclk cycles take exactly 100 core cycles, and the configuration transfers repeat their timing with that
+    // period, so every clear written on this grid lands at the same offset.
+    int hclk_edges = 0;
+    int grid_edge = 0;
+    int grid_cycle = 0;
+
+    always @(posedge hclk) hclk_edges <= hclk_edges + 1;
+
+    task automatic grid_start();
+        @(hclk_edges);
+        grid_edge = hclk_edges;
+        grid_cycle = cycle;
+    endtask
+
+    // The first grid point that can still be written, with an event at the offset no earlier than the cycle given.
+    function automatic int grid_point(input int event_cycle, input int offset);
+        int k;
+        k = event_cycle - offset - grid_cycle > 0 ? (event_cycle - offset - grid_cycle + 99) / 100 : 0;
+        while (grid_edge + 34 * k - 3 <= hclk_edges + 1 || grid_cycle + 100 * k + offset <= cycle + 3) k++;
+        return k;
+    endfunction
+
+    // The write is posted right after the third hclk edge before the one that ends its data phase.
+    task automatic clear_at_edge(input int edge_number, input logic [31:0] bits, output logic placed,
+                                 output int write_cycle);
+        int id;
+        u_ahb.acquire();
+        placed = hclk_edges < edge_number - 3;
+        write_cycle = -1;
+        if (placed) begin
+            wait (hclk_edges == edge_number - 3);
+            u_ahb.post(1'b1, 2'b10, STATUS, 1'b1, 3'd2, bits, OKAY, '0, '0, id);
+            wait (hclk_edges == edge_number);
+            write_cycle = cycle;
+            u_ahb.finish_wait(id);
+        end
+        u_ahb.release_bus();
+    endtask
+
+    task automatic clear_on_grid(input int k, input logic [31:0] bits, output logic placed);
+        int write_cycle;
+        clear_at_edge(grid_edge + 34 * k, bits, placed, write_cycle);
+        if (placed && write_cycle != grid_cycle + 100 * k)
+            fail($sformatf("STATUS write at core cycle %0d, off its grid point %0d (clocks not at 0.68 and 2.0 ns)",
+                           write_cycle, grid_cycle + 100 * k));
+    endtask
+
+    // The read waits until the core has acted on the clear and on every event, and the copy has followed.
+    task automatic sticky_read(input int write_cycle, input int last_offset, input int bit_index, output logic kept);
+        logic [31:0] data;
+        wait (cycle >= write_cycle + (last_offset > LANDING_LAST ? last_offset : LANDING_LAST) + 32);
+        read_register(STATUS, data);
+        kept = data[bit_index];
+    endtask
+
+    // SOURCE_FRAMING EVENTS
+    // Source beats from the next one on are taken one at a time, each with src_last high in the cycle given, while
+    // the store half that they fill is free.
+    task automatic framing_events(input int count, input int cycles [0:3], output logic placed);
+        int first;
+        first = src_next;
+        for (int i = 0; i < count; i++) src_timed_cycle[i] = cycles[i];
+        src_timed_first = first;
+        src_timed_count = count;
+        src_pause_at = first + count;
+        while (src_accepted < first + count && cycle < cycles[count - 1] + 40) @(negedge clk);
+        placed = src_accepted >= first + count;
+        for (int i = 0; i < count && placed; i++) placed = src_timed_accepted[i] == cycles[i];
+        src_timed_count = 0;
+        if (src_accepted < first + count) fail($sformatf("source beat %0d not taken by cycle %0d", src_next, cycle));
+    endtask
+
+    // Single events at every offset across the landing window, with CTU 1's first beats.
+    task automatic framing_landing_sweep(output int landing);
+        logic [SWEEP_LENGTH-1:0] kept;
+        int cycles [0:3];
+        $display("phase framing_landing_sweep at cycle %0d", cycle);
+        grid_start();
+        for (int i = 0; i < SWEEP_LENGTH; i++) begin
+            int k;
+            logic placed;
+            logic taken;
+            k = grid_point(cycle + 20, SWEEP_FIRST + i);
+            cycles[0] = grid_cycle + 100 * k + SWEEP_FIRST + i;
+            fork
+                framing_events(1, cycles, taken);
+                clear_on_grid(k, 32'h2, placed);
+            join
+            if (placed && taken) sticky_read(grid_cycle + 100 * k, SWEEP_FIRST + i, 1, kept[i]);
+            else i--;
+        end
+        judge_sweep("framing_landing_sweep", kept, landing);
+    endtask
+
+    // The bit set before the write, then events in the first cycle after it and in the last before the landing.
+    task automatic framing_clear_in_flight(input int landing);
+        int cycles [0:3];
+        int offsets [0:3];
+        int count;
+        int k;
+        logic placed;
+        logic taken;
+        logic kept;
+        $display("phase framing_clear_in_flight at cycle %0d", cycle);
+        offsets[0] = -40;
+        offsets[1] = 0;
+        offsets[2] = landing - 1;
+        count = landing > 1 ? 3 : landing == 1 ? 2 : 1;
+        do begin
+            k = grid_point(cycle + 60, offsets[0]);
+            for (int i = 0; i < count; i++) cycles[i] = grid_cycle + 100 * k + offsets[i];
+            fork
+                framing_events(count, cycles, taken);
+                clear_on_grid(k, 32'h2, placed);
+            join
+        end while (!(placed && taken));
+        sticky_read(grid_cycle + 100 * k, offsets[count - 1], 1, kept);
+        if (kept !== sticky_kept(offsets[count - 1], landing))
+            fail($sformatf("SOURCE_FRAMING %b after events at offsets %0d to %0d around a clear landing at %0d", kept,
+                           offsets[0], offsets[count - 1], landing));
+        else
+            $display("framing_clear_in_flight: SOURCE_FRAMING %b after events at offsets %0d to %0d", kept, offsets[0],
+                     offsets[count - 1]);
+    endtask
+
+    // TAG_ERROR EVENTS
+    // A 32x32 unit returns 96 beats in a row, from t0+73 to t0+168 (luma, Cb, Cr), so any offset finds a grid point
+    // whose event falls among them.
+    int long_unit_used = -1;
+
+    task automatic next_long_unit(output int u, output int t0);
+        u = -1;
+        while (u < 0 && unit < n_units) begin
+            @(negedge clk);
+            if (unit_active && unit > long_unit_used && unit_size == 3) begin
+                u = unit;
+                t0 = unit_t0;
+                long_unit_used = unit;
+            end
+        end
+        if (u < 0) fail("case too short for the TAG_ERROR phases");
+    endtask
+
+    function automatic logic [7:0] returned_tag(input int u, input int t0, input int at);
+        if (at <= t0 + 136) return residual_mem[unit_residual[u]][183:176];
+        if (at <= t0 + 152) return residual_mem[unit_residual[u] + 64][183:176];
+        return residual_mem[unit_residual[u] + 80][183:176];
+    endfunction
+
+    task automatic check_bad_tag(input int u, input int t0, input int at);
+        logic [7:0] expected_tag;
+        expected_tag = returned_tag(u, t0, at);
+        u_ahb.acquire();
+        u_ahb.check(BAD_TAG, 32'hffffffff, {16'h0, expected_tag ^ {1'b1, 7'(at)}, expected_tag});
+        u_ahb.release_bus();
+    endtask
+
+    task automatic tag_landing_sweep(output int landing);
+        logic [SWEEP_LENGTH-1:0] kept;
+        $display("phase tag_landing_sweep at cycle %0d", cycle);
+        grid_start();
+        for (int i = 0; i < SWEEP_LENGTH; i++) begin
+            int u;
+            int t0;
+            int k;
+            logic placed;
+            next_long_unit(u, t0);
+            if (u < 0) return;
+            k = grid_point(t0 + 73, SWEEP_FIRST + i);
+            placed = 1'b0;
+            if (grid_cycle + 100 * k + SWEEP_FIRST + i <= t0 + 168) begin
+                altered_from = grid_cycle + 100 * k + SWEEP_FIRST + i;
+                altered_to = altered_from;
+                clear_on_grid(k, 32'h1, placed);
+            end
+            if (placed) sticky_read(grid_cycle + 100 * k, SWEEP_FIRST + i, 0, kept[i]);
+            else i--;
+        end
+        judge_sweep("tag_landing_sweep", kept, landing);
+    endtask
+
+    // Mismatches on consecutive beats from the first cycle after a clear's write: up to the cycle before the
+    // landing, up to the landing, and over a whole unit.
+    task automatic tag_mismatch_bursts(input int landing);
+        int u;
+        int t0;
+        int k;
+        int last;
+        int write_cycle;
+        logic placed;
+        logic kept;
+        $display("phase tag_mismatch_bursts at cycle %0d", cycle);
+        for (int burst = 0; burst < 2; burst++) begin
+            last = landing - 1 + burst;
+            placed = 1'b0;
+            while (!placed) begin
+                next_long_unit(u, t0);
+                if (u < 0) return;
+                k = grid_point(t0 + 73, 0);
+                if (grid_cycle + 100 * k + last <= t0 + 168) begin
+                    altered_from = grid_cycle + 100 * k;
+                    altered_to = altered_from + last;
+                    clear_on_grid(k, 32'h1, placed);
+                end
+            end
+            sticky_read(grid_cycle + 100 * k, last, 0, kept);
+            if (kept !== sticky_kept(last, landing))
+                fail($sformatf("TAG_ERROR %b after mismatches at offsets 0 to %0d, with the clear landing at %0d", kept,
+                               last, landing));
+            else
+                $display("tag_mismatch_bursts: TAG_ERROR %b after mismatches at offsets 0 to %0d", kept, last);
+            check_bad_tag(u, t0, altered_to);
+        end
+
+        // The whole luma unit returns with altered tags. Its last mismatch comes long after any landing, so the
+        // outcome does not hang on the write's point in the transfers.
+        next_long_unit(u, t0);
+        if (u < 0) return;
+        altered_from = t0 + 73;
+        altered_to = t0 + 136;
+        wait (cycle >= t0 + 50);
+        clear_at_edge(hclk_edges + (t0 + 72 - cycle) * 34 / 100 - 1, 32'h1, placed, write_cycle);
+        if (!placed || write_cycle > t0 + 72 || write_cycle < t0 + 60) begin
+            fail($sformatf("clear before unit %0d not written in cycles %0d to %0d", u, t0 + 60, t0 + 72));
+            return;
+        end
+        sticky_read(write_cycle, t0 + 136 - write_cycle, 0, kept);
+        if (kept !== sticky_kept(t0 + 136 - write_cycle, LANDING_LAST))
+            fail($sformatf("TAG_ERROR %b after a unit with mismatches at offsets %0d to %0d", kept,
+                           t0 + 73 - write_cycle, t0 + 136 - write_cycle));
+        else
+            $display("tag_mismatch_bursts: TAG_ERROR %b after a unit with mismatches at offsets %0d to %0d", kept,
+                     t0 + 73 - write_cycle, t0 + 136 - write_cycle);
+        check_bad_tag(u, t0, t0 + 136);
+    endtask
+
+    task automatic tag_status_sequence();
+        int landing;
+        tag_landing_sweep(landing);
+        if (landing >= 0) tag_mismatch_bursts(landing);
+        altered_from = -1;
+        altered_to = -1;
+        write_register(STATUS, 32'h1);
+        wait_cycles(60);
+        read_status(32'h1, 32'h0);
+    endtask
+
+    // OFFSET PASS BEHIND A STALLED PORT
+    // dbk_ready or ent_ready is held low in the pass of CTU k until CTU k+1 has been reconstructed, so that the pass
+    // of CTU k+1 waits behind it.
+    task automatic stalled_pass(input int k, input logic entropy);
+        int hold_start;
+        int pass_cycles;
+        int ended;
+        string port;
+        string name;
+        port = entropy ? "ent_ready" : "dbk_ready";
+        name = entropy ? "entropy_stall_next_pass" : "dbk_stall_next_pass";
+        $display("phase %s at cycle %0d: %s held in the pass of CTU %0d", name, cycle, port, k);
+        if (k < 1 || k + 2 >= n_ctus) begin
+            fail("case too short for a stall across CTUs");
+            return;
+        end
+        if (entropy) wait (entropy_ctu == k);
+        else wait (dbk_ctu == k && dbk_index >= ctu_beats_end[k - 1] + 100);
+        @(negedge clk);
+        if (entropy) ent_stall = 1'b1;
+        else dbk_stall = 1'b1;
+        hold_start = cycle;
+        wait (release_last[k + 1] >= 0);
+        wait (cycle >= release_last[k + 1] + 40);
+        @(negedge clk);
+
+        // state at the end of the hold
+        pass_cycles = (dbk_last_cycle[k - 1] > entropy_last_cycle[k - 1] ? dbk_last_cycle[k - 1] :
+                       entropy_last_cycle[k - 1]) - dbk_offer_cycle[k - 1];
+        if (cycle - hold_start <= pass_cycles)
+            fail($sformatf("%s held %0d cycles, not longer than the pass of CTU %0d (%0d)", port, cycle - hold_start,
+                           k - 1, pass_cycles));
+        if (src_accepted != 384 * (k + 2) + 2)
+            fail($sformatf("%0d source beats of CTU %0d taken while its half was busy, expected 2", src_accepted
+                           - 384 * (k + 2), k + 2));
+        if (dbk_offer_cycle[k + 1] >= 0 || entropy_offer_cycle[k + 1] >= 0)
+            fail($sformatf("CTU %0d offered a beat while the pass of CTU %0d was held", k + 1, k));
+        if (entropy) ent_stall = 1'b0;
+        else dbk_stall = 1'b0;
+
+        // both streams of CTU k end before the pass of CTU k+1 offers anything, and the source port opens
+        wait (dbk_offer_cycle[k + 1] >= 0 && entropy_offer_cycle[k + 1] >= 0 && src_accepted > 384 * (k + 2) + 2);
+        ended = dbk_last_cycle[k] > entropy_last_cycle[k] ? dbk_last_cycle[k] : entropy_last_cycle[k];
+        if (dbk_offer_cycle[k + 1] <= ended || entropy_offer_cycle[k + 1] <= ended)
+            fail($sformatf("CTU %0d offered dbk at cycle %0d and entropy at %0d, before CTU %0d ended at %0d", k + 1,
+                           dbk_offer_cycle[k + 1], entropy_offer_cycle[k + 1], k, ended));
+        if (third_beat_cycle[k + 2] != ended + 3)
+            fail($sformatf("third source beat of CTU %0d taken at cycle %0d, expected %0d", k + 2,
+                           third_beat_cycle[k + 2], ended + 3));
+        $display("%s: %s held %0d cycles, CTU %0d ended at cycle %0d; then CTU %0d offered dbk after %0d cycles and entropy after %0d, and CTU %0d's third source beat was taken after %0d",
+                 name, port, ended - hold_start, k, ended, k + 1, dbk_offer_cycle[k + 1] - ended,
+                 entropy_offer_cycle[k + 1] - ended, k + 2, third_beat_cycle[k + 2] - ended);
+    endtask
+
+    task automatic stalled_pass_sequence();
+        stalled_pass(3, 1'b0);
+        stalled_pass(5, 1'b1);
     endtask
 
     // MAIN
@@ -1186,6 +1569,8 @@ module intra_sao_tb;
             "core_reset": core_reset_sequence();
             "ahb_reset": ahb_reset_sequence();
             "errors": errors_sequence();
+            "rows": stalled_pass_sequence();
+            "banks13": tag_status_sequence();
             default: ;
         endcase
 

@@ -10,6 +10,8 @@ module xfm_neighbor (
     input  int           corrupt_unit,   // unit whose first returned tag is altered
     input  int           missing_unit,   // unit whose first returned beat is left out
     input  int           spurious_unit,  // unit whose returns a stray beat follows
+    input  int           altered_from,   // returned beats in these cycles carry an altered tag
+    input  int           altered_to,
     output int           failures,
     output int           units_taken     // units taken since rst_n was last low
 );
@@ -140,10 +142,12 @@ module xfm_neighbor (
         end
 
         // RETURNS OUT
+        // A beat driven here is sampled in the cycle that the testbench numbers as this one. An altered tag
+        // differs from cycle to cycle, so that BAD_TAG shows which mismatch came last.
         slot = (cycle + 1) % RING;
         if (slot_used[slot]) begin
             rec_valid <= slot_valid[slot];
-            rec_tag <= slot_tag[slot];
+            rec_tag <= slot_tag[slot] ^ (cycle >= altered_from && cycle <= altered_to ? {1'b1, 7'(cycle)} : 8'h00);
             rec_data <= slot_data[slot];
             slot_used[slot] = 1'b0;
         end else begin
