@@ -277,14 +277,25 @@ the same script writes and runs. An assertion's name is the word after
      - ``config``, ``core_reset``, ``ahb_reset``
      - ``configuration``
      - a single configuration transfer
-   * - status copy within 24 core cycles
-     - ``errors``, ``core_reset``, ``ahb_reset``
+   * - status copy within 24 core cycles; events around a clear
+     - ``errors``, ``core_reset``, ``ahb_reset``. Phases
+       ``framing_clear_in_flight`` (``errors``: the bit set before a clear's
+       write, then events right after the write and in the last cycle before
+       the landing, all cleared) and ``tag_mismatch_bursts`` (``banks13``:
+       mismatches on consecutive beats from the first cycle after a clear's
+       write up to the cycle before its landing, up to its landing cycle, and
+       over a whole unit, with BAD_TAG holding the last)
      - ``status``
      - a single status transfer
    * - an event wins over a clear in the same cycle
-     - ``errors`` (events and clears, never in one cycle)
+     - phases ``framing_landing_sweep`` (``errors``) and ``tag_landing_sweep``
+       (``banks13``): one event at each offset from 2 cycles before a clear's
+       write to 26 after it, every write at the same point of the 100-cycle
+       clock pattern, so that one event meets the landing. The testbench
+       requires the bit cleared before one offset and kept from it on, with
+       that offset within 24 core cycles.
      - ``sticky_status`` (every event sets its bit)
-     - a clear in every cycle that wins over events
+     - a clear that wins over an event in its landing cycle
    * - store halves: one port a half in a cycle
      - every run; ``stalls`` fills both halves
      - ``store_half``
@@ -303,7 +314,12 @@ the same script writes and runs. An assertion's name is the word after
      - five slots for four
    * - stalled dbk or ent port during the next CTU
      - ``stalls`` (600-cycle holds on each sink), ``rows`` (dbk held
-       until the entropy words end), ``core_reset``. No run yet holds a
-       pass long enough for the next CTU's pass to wait behind it.
+       until the entropy words end), ``core_reset``. Phases
+       ``dbk_stall_next_pass`` and ``entropy_stall_next_pass`` (``rows``)
+       hold one port in the pass of CTU k until CTU k+1 has been
+       reconstructed, about 4,000 cycles. The testbench checks both streams
+       beat by beat, no beat of CTU k+1 before both streams of CTU k have
+       ended, the start of CTU k+2, and its source port at two beats until
+       the third cycle after that end.
      - ``stream_order``
      - the last dbk beat offered again

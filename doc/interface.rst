@@ -398,5 +398,6 @@ moves the transform link's schedule.
   taken.
 * CTU k+2 cannot start before both streams of CTU k have ended (Schedule, CTU
   start). Its half is still BUSY, so the source port takes two of its beats
-  and then holds src_ready low. The mode port goes on taking words up to four
-  CTUs ahead.
+  and then holds src_ready low. src_ready is high again in the third cycle
+  after the later of the two last transfers of CTU k, when the half has become
+  FREE. The mode port goes on taking words up to four CTUs ahead.
