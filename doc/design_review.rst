@@ -237,6 +237,105 @@ Review of the specification
        (intra_sao specification, Memories).
      - ``narrow``, whose second picture is two CTUs wide.
 
+Review of ECO 1
+---------------
+
+ECO 1 (intra_sao specification, ECO 1: the status path) was reviewed by a
+reviewer who had no part in it and was given the requirements, the
+specification and the change. The cases were worked by hand through the
+patched RTL, with short simulations of the status and configuration crossings
+where a case hung on clock phase. The review showed five faults of the change
+(E1-1 to E1-5) and one of release 1.0 in the configuration crossing (E1-6).
+The RTL patch and the specification were fixed for all but E1-3, whose bound
+is now stated instead. The testbench phases below come with the ECO's bench
+patch, and the assertions are bound into the patched RTL as section Interface
+rules describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1-1
+     - hresetn low for one hclk cycle in mid-traffic reset the AHB side's
+       status acknowledge but not the core's request or the synchronisers.
+       A second toggle then circulated for about 20 ns, the core reloaded
+       the status hold up to 8 ps before an AHB capture, and an event after
+       the release was overwritten before any capture and lost.
+     - high
+     - The status acknowledge is reset only by the core reset notice. Under
+       hresetn the AHB side takes no capture and the core waits with its
+       hold, so the handshake only pauses (intra_sao specification, ECO 1:
+       the status path, Outcomes).
+     - ``ahb_reset``: phases ``ahb_reset_one_cycle`` and
+       ``ahb_reset_two_cycles``, with tag mismatches around hresetn and one
+       framing error after each release. Assertions ``status_hold`` and
+       ``sticky_status``.
+   * - E1-2
+     - In a four-state simulation the core reset notice and its acknowledge
+       each waited for the other's known value, so they stayed unknown unless
+       both resets overlapped at power-up. No status transfer ran, and
+       CONFIG_LANDED never read set.
+     - medium
+     - At power-up rst_n must be low for at least 16 core cycles while hclk
+       runs (intra_sao specification, ECO 1: the status path). Silicon from
+       any start recovers after one notice.
+     - The four-state simulation of the patched RTL, which applies the
+       power-up rule and requires no control output unknown after reset.
+   * - E1-3
+     - After a core reset of one cycle the first status transfer waits for
+       the whole four-phase notice. From the end of the reset to the first
+       copy took 23.5 to 28.8 core cycles in 500 simulated resets, against
+       the 16 and 24 cycles then stated, and up to 33 by the worst-case sum.
+     - medium
+     - No change to the RTL. The bound is derived and stated as 43 core
+       cycles, with the reads in between returning reset values (intra_sao
+       interface, Resets at the ports).
+     - ``core_reset``: phase ``core_reset_one_cycle`` reads STATUS, CTU_COUNT
+       and BAD_TAG in every hclk cycle from before rst_n falls until
+       CONFIG_LANDED is due. Assertion ``status`` allows 43 cycles after a
+       core reset.
+   * - E1-4
+     - The interface note still gave release 1.0's status rules, so a bench
+       written from it failed on the ECO: a clear sent to the core, the old
+       copy after a core reset, and sticky bits that survive hresetn.
+     - low
+     - The interface note gives ECO 1's rules in Registers, Resets at the
+       ports and Requests that meet, with release 1.0's rules kept beside
+       them.
+     - Every run of the bench patch, which checks the ECO's rules.
+       ``errors`` and ``banks13`` for the clear, ``ahb_reset`` and
+       ``core_reset`` for the resets.
+   * - E1-5
+     - The specification said that a clear clears only events that a read
+       could have seen. A capture at the end of the write's address phase is
+       seen only in that write's own data phase and is cleared unseen. The
+       notice's arrival was also given as 10.7 ns where the sum is 8.7 ns.
+     - low
+     - The text states the rule by the end of the data phase, names the
+       exception, and corrects the sum.
+     - Phases ``framing_landing_sweep`` (``errors``) and
+       ``tag_landing_sweep`` (``banks13``): every event from the write's
+       data phase on keeps its bit. Phases ``framing_clear_in_flight`` and
+       ``tag_mismatch_bursts``.
+   * - E1-6
+     - Present in release 1.0. A core reset of one cycle reset the core's
+       configuration acknowledge while its synchronised request still showed
+       the old toggle. The AHB side then sent every 2 ns, and the core
+       captured the configuration hold 32 ps after it changed, so LAMBDA or
+       PICTURE_SIZE could take bits of two writes.
+     - high
+     - ECO 1 lets the acknowledge follow the synchronised request through a
+       core reset without a capture (intra_sao specification, ECO 1:
+       Configuration capture under a short core reset).
+     - Assertion ``config_hold``, which fails on release 1.0 under a sweep
+       of one-cycle core resets. ``core_reset``: phase
+       ``core_reset_one_cycle``.
+
 Interface rules
 ---------------
 
