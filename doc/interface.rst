@@ -255,7 +255,7 @@ its release is synchronous to hclk. Each reset leaves the other side running.
    dbk_*, ent_*
    ======================  ===============================================  ================================================
 
-At power-up rst_n must be held low for at least 16 core cycles while hclk
+At power-up rst_n must be held low for at least 24 core cycles while hclk
 runs (intra_sao specification, ECO 1: the status path).
 
 Before the core's first reset has acted, every clk output carries the
@@ -332,7 +332,8 @@ AHB side as a whole by the status transfer, which also runs all the time.
   write's data phase. An event that lands in that same hclk cycle wins, and
   the bit stays set. An event in the core after the data phase always leaves
   the bit set, and so does one from before the write that had not yet
-  landed. A clear never loses an event that a read could not have seen.
+  landed. A clear clears only events that had reached the AHB side by the
+  end of its data phase.
 * A core reset clears the sticky bits and the copies on the AHB side, as
   section Resets at the ports gives.
 * hresetn clears the sticky bits. Events that had not yet reached them when

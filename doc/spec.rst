@@ -523,8 +523,9 @@ transfer after it up to 3 hclk cycles more, so the status copy returns within
 and 16 in normal running. Reads in between return the reset values, never
 an old copy.
 
-At power-up rst_n must be low for at least 16 core cycles while hclk runs,
-so that the notice and both acknowledges start from known values. Silicon
+At power-up rst_n must be low for at least 24 core cycles while hclk runs,
+so that the notice, both acknowledges and the configuration request start
+from known values. Silicon
 from any start state recovers after one notice, but a four-state simulation
 with shorter overlap keeps the notice unknown.
 
@@ -539,6 +540,13 @@ changes, so a LAMBDA or PICTURE_SIZE word could mix old and new bits. ECO 1
 lets ``config_ack`` follow the synchronised request through a core reset
 without a capture. The next transfer after the reset is then captured as
 any other, with its hold stable, and ``config_ready`` rises with it.
+
+Release 1.0 also resets ``config_request`` with hresetn. After a short AHB
+reset the AHB side can then see its own reset request equal to an old
+acknowledge and load a new hold while the core captures the toggle from
+before the reset. ECO 1 leaves ``config_request`` alone under hresetn, so
+the handshake only pauses, as the status handshake does. The request returns
+to 0 under the core reset notice instead, while neither side sends.
 
 Outcomes
 ~~~~~~~~

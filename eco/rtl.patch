@@ -23,7 +23,7 @@
                  CTU_COUNT:    ahb_hrdata = status_seen ? ctu_count_copy : '0;
                  BAD_TAG:      ahb_hrdata[15:0] = status_seen ? bad_tag_copy : '0;
              endcase
-@@ -179,20 +179,17 @@
+@@ -179,20 +179,18 @@
      // CONFIGURATION TRANSFER, HCLK TO CLK
  
      // Two-phase handshake: a new hold value goes out with a toggle of the request once the core
@@ -36,6 +36,7 @@
      logic        config_ack_synced;
      logic        config_send;
 -    logic [1:0]  clear_pending;
++    logic        reset_request_synced;     // core reset notice, from the status side below
      logic [1:0]  hold_control;
      logic [6:0]  hold_pic_width;
      logic [7:0]  hold_pic_height32;
@@ -45,9 +46,22 @@
  
      sync_2ff u_config_ack_sync (
          .clk      (hclk),
-@@ -207,14 +204,8 @@
+@@ -200,21 +198,17 @@
+         .data_out (config_ack_synced)
+     );
+ 
+-    assign config_send = !ahb_reset && config_ack_synced == config_request;
++    assign config_send = !ahb_reset && !reset_request_synced && config_ack_synced == config_request;
+ 
+-    // The request drops and the hold freezes during an hclk reset, so the core keeps its last
+-    // configuration and the first transfer after release brings the reset values.
++    // The handshake pauses and the hold freezes during an hclk reset, so the core keeps its last
++    // configuration and the first transfer after release brings the reset values. Resetting the
++    // request there could let the core capture a hold that is being loaded. The request returns
++    // to 0 under the core reset notice instead, while no transfer runs.
      always_ff @(posedge hclk) begin
-         if (ahb_reset) begin
+-        if (ahb_reset) begin
++        if (reset_request_synced) begin
              config_request <= 1'b0;
 -            clear_pending  <= '0;
 -            hold_clear     <= '0;
@@ -60,7 +74,7 @@
          end
      end
  
-@@ -231,7 +222,6 @@
+@@ -231,7 +225,6 @@
      // CORE CAPTURE
      logic       config_capture;
      logic       config_clk;
@@ -68,7 +82,7 @@
  
      sync_2ff u_config_request_sync (
          .clk      (clk),
-@@ -240,11 +230,12 @@
+@@ -240,11 +233,12 @@
      );
  
      assign config_capture = !core_reset && config_request_synced != config_ack;
@@ -83,7 +97,7 @@
              config_ready <= 1'b0;
          end else if (config_capture) begin
              config_ack   <= config_request_synced;
-@@ -270,13 +261,15 @@
+@@ -270,13 +264,15 @@
  
      // CORE STATUS
  
@@ -100,7 +114,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -287,8 +280,8 @@
+@@ -287,8 +283,8 @@
              pass_counted  <= 1'b0;
          end else begin
              pass_counted  <= ctu_pass_done;
@@ -111,7 +125,7 @@
              if (tag_error_event) begin
                  bad_tag <= {tag_error_received, tag_error_expected};
              end
-@@ -298,13 +291,51 @@
+@@ -298,13 +294,50 @@
          end
      end
  
@@ -123,7 +137,6 @@
 +    // since the last one.
 +    logic reset_request;
 +    logic reset_ack;
-+    logic reset_request_synced;
 +    logic reset_ack_synced;
 +    logic reset_idle;
 +
@@ -164,7 +177,7 @@
      logic        hold_landed;
      logic        hold_framing;
      logic        hold_tag_error;
-@@ -317,10 +348,12 @@
+@@ -317,10 +350,12 @@
          .data_out (status_ack_synced)
      );
  
@@ -180,7 +193,7 @@
      always_ff @(posedge clk) begin
          if (core_reset) begin
              status_request <= 1'b0;
-@@ -349,20 +382,40 @@
+@@ -349,20 +384,40 @@
          .data_out (status_request_synced)
      );
  
@@ -227,7 +240,7 @@
      clock_gate u_status_gate (
          .clk         (hclk),
          .enable      (status_capture),
-@@ -372,8 +425,6 @@
+@@ -372,8 +427,6 @@
  
      always_ff @(posedge status_clk) begin
          landed_copy    <= hold_landed;
