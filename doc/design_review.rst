@@ -246,8 +246,9 @@ specification and the change. The cases were worked by hand through the
 patched RTL, with short simulations of the status and configuration crossings
 where a case hung on clock phase. The review showed five faults of the change
 (E1-1 to E1-5) and one of release 1.0 in the configuration crossing (E1-6).
-The RTL patch and the specification were fixed for all but E1-3, whose bound
-is now stated instead. The testbench phases below come with the ECO's bench
+The assertion written for E1-6 then showed a seventh (E1-7), also present in
+release 1.0. The RTL patch and the specification were fixed for all but
+E1-3, whose bound is now stated instead. The testbench phases below come with the ECO's bench
 patch, and the assertions are bound into the patched RTL as section Interface
 rules describes.
 
@@ -281,7 +282,7 @@ rules describes.
        both resets overlapped at power-up. No status transfer ran, and
        CONFIG_LANDED never read set.
      - medium
-     - At power-up rst_n must be low for at least 16 core cycles while hclk
+     - At power-up rst_n must be low for at least 24 core cycles while hclk
        runs (intra_sao specification, ECO 1: the status path). Silicon from
        any start recovers after one notice.
      - The four-state simulation of the patched RTL, which applies the
@@ -335,6 +336,22 @@ rules describes.
      - Assertion ``config_hold``, which fails on release 1.0 under a sweep
        of one-cycle core resets. ``core_reset``: phase
        ``core_reset_one_cycle``.
+   * - E1-7
+     - Present in release 1.0 and in the first ECO 1 patch. hresetn reset the
+       configuration request, so after a short AHB reset the AHB side could
+       find its reset request equal to an old acknowledge and load a new hold
+       while the core captured the toggle from before the reset. The
+       ``config_hold`` assertion saw the hold loaded 27 ps before a capture
+       in 17 of a sweep of one-cycle hresetn pulses.
+     - high
+     - The configuration request is not reset by hresetn, so the handshake
+       only pauses; it returns to 0 under the core reset notice, while no
+       transfer runs (intra_sao specification, ECO 1: Configuration capture
+       under a short core reset).
+     - Assertion ``config_hold``. ``ahb_reset``: phases
+       ``ahb_reset_one_cycle`` and ``ahb_reset_two_cycles``, whose placement
+       in the twelve runs does not hit the window, so the sweep is what
+       showed the fault.
 
 Interface rules
 ---------------
