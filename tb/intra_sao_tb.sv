@@ -120,6 +120,7 @@ module intra_sao_tb;
     int corrupt_unit = -1;
     int missing_unit = -1;
     int spurious_unit = -1;
+    int corrupt_cycle = -1;
     int neighbor_failures;
     int units_taken;
 
@@ -135,6 +136,7 @@ module intra_sao_tb;
         .corrupt_unit   (corrupt_unit),
         .missing_unit   (missing_unit),
         .spurious_unit  (spurious_unit),
+        .corrupt_cycle  (corrupt_cycle),
         .failures       (neighbor_failures),
         .units_taken    (units_taken)
     );
@@ -331,15 +333,19 @@ module intra_sao_tb;
     endtask
 
     // CYCLES AND RESET PHASES
-    // A cycle is numbered by the clk edge that ends it. The core sits behind a two-flop synchroniser, so it is
-    // judged to be in reset from the fourth edge with rst_n low and during the first two edges after release.
+    // A cycle is numbered by the clk edge that ends it. The core sits behind a two-flop synchroniser, so an edge
+    // that samples rst_n low resets the core's flops two edges later, and the outputs show the reset from the
+    // edge after that. A pulse that no edge samples low does nothing.
     int low_edges = 0;
     int high_edges = 0;
     int generation = 0;                  // rst_n assertions so far
+    logic [2:0] pin_history = 3'b111;    // rst_n at the last three edges, the latest in bit 0
+    logic core_restart;                  // the core's flops take their reset at this edge
     logic core_quiet;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        pin_history <= {pin_history[1:0], rst_n};
         if (!rst_n) begin
             low_edges <= low_edges + 1;
             high_edges <= 0;
@@ -349,7 +355,8 @@ module intra_sao_tb;
         end
     end
 
-    assign core_quiet = (!rst_n && low_edges >= 3) || (rst_n && high_edges < 2);
+    assign core_restart = !pin_history[1];
+    assign core_quiet = !pin_history[2];
 
     // Outputs are judged once the first reset has acted.
     logic monitor_on = 1'b0;
@@ -430,7 +437,9 @@ module intra_sao_tb;
             src_next = 0;
             src_random = seed_of(1);
         end else begin
-            if (src_valid && src_ready) src_next++;
+            // A beat taken at the edge that resets the core is lost, and is offered again.
+            if (core_restart) src_next = 0;
+            else if (src_valid && src_ready) src_next++;
             if (!(src_valid && !src_ready)) begin
                 logic gap;
                 src_random = next_random(src_random);
@@ -458,7 +467,8 @@ module intra_sao_tb;
             mode_next = 0;
             mode_random = seed_of(2);
         end else begin
-            if (mode_valid && mode_ready) mode_next++;
+            if (core_restart) mode_next = 0;
+            else if (mode_valid && mode_ready) mode_next++;
             if (!(mode_valid && !mode_ready)) begin
                 logic gap;
                 mode_random = next_random(mode_random);
@@ -599,7 +609,7 @@ module intra_sao_tb;
                                mode_check_ctu, ctus_started()));
         end
         mode_slot_check <= 1'b0;
-        if (!rst_n && low_edges >= 3) begin
+        if (core_restart) begin
             mode_words = 0;
         end else if (monitor_on && mode_valid && mode_ready === 1'b1) begin
             mode_words++;
@@ -616,7 +626,7 @@ module intra_sao_tb;
                            src_ready, mode_ready, xfm_res_valid, dbk_valid, ent_valid));
         if (rst_n && high_edges == 2 && (src_ready !== 1'b0 || mode_ready !== 1'b0))
             fail("src_ready or mode_ready high in the first cycle after the core reset");
-        if (!rst_n && low_edges >= 3) begin
+        if (core_restart) begin
             src_accepted = 0;
             mode_accepted = 0;
             first_accept_seen = 1'b0;
@@ -646,7 +656,7 @@ module intra_sao_tb;
     logic [63:0] ent_held_word;
 
     always @(posedge clk) begin
-        if (!rst_n && low_edges >= 3) begin
+        if (core_restart) begin
             residual_index = 0;
             dbk_index = 0;
             entropy_index = 0;
@@ -773,8 +783,8 @@ module intra_sao_tb;
     endfunction
 
     always @(posedge clk) begin
-        if (!rst_n || core_quiet || !monitor_on) begin
-            if (!rst_n && low_edges >= 3) begin
+        if (!rst_n || core_quiet || !monitor_on || core_restart) begin
+            if (core_restart) begin
                 unit = 0;
                 unit_active = 1'b0;
                 next_t0 = -1;
@@ -1032,6 +1042,162 @@ module intra_sao_tb;
         release_core();
         wait_cycles(60);
         read_status(32'h3, 32'h0);
+
+        pulse_between_edges();
+        one_cycle_reset();
+        short_pulse_reset();
+    endtask
+
+    // SHORT CORE RESETS
+    // The specification sets no minimum width for rst_n, and the synchroniser samples the pin at clk edges only.
+    // A pulse that no edge samples low changes nothing, and one that a single edge samples low gives a core
+    // reset of one cycle, from edge E+1 to edge E+2 for a pulse sampled at edge E.
+
+    // rst_n low in the cycle before edge sampled_edge until after that edge: one clk period when width_ns is 0,
+    // else width_ns centred on the edge.
+    task automatic pulse_rst_n(input int sampled_edge, input real width_ns);
+        wait (cycle == sampled_edge - 1);
+        if (width_ns == 0.0) begin
+            @(negedge clk);
+            rst_n = 1'b0;
+            @(negedge clk);
+            rst_n = 1'b1;
+        end else begin
+            #(period_ns - width_ns / 2.0);
+            rst_n = 1'b0;
+            #(width_ns);
+            rst_n = 1'b1;
+        end
+    endtask
+
+    // The ports in the first cycle after a one-cycle core reset, which edge sampled_edge + 3 ends. The source
+    // port offers beat 0 again and must not take it, and the core's outputs hold their reset values.
+    task automatic first_cycle_after(input int sampled_edge, input string phase);
+        wait (cycle == sampled_edge + 2);
+        generation++;
+        config_done = -1;
+        corrupt_unit = -1;
+        @(negedge clk);
+        if (src_valid !== 1'b1 || src_data !== source_mem[0])
+            fail($sformatf("%s: source beat 0 not offered in the first cycle after the core reset", phase));
+        if (src_ready !== 1'b0 || mode_ready !== 1'b0)
+            fail($sformatf("%s: src_ready %b, mode_ready %b in the first cycle after the core reset", phase, src_ready,
+                           mode_ready));
+        if (xfm_res_valid !== 1'b0 || xfm_res_tag !== 8'h0 || dbk_valid !== 1'b0 || dbk_last !== 1'b0
+            || ent_valid !== 1'b0)
+            fail($sformatf("%s: xfm_res_valid %b, xfm_res_tag %02h, dbk_valid %b, dbk_last %b, ent_valid %b after the core reset",
+                           phase, xfm_res_valid, xfm_res_tag, dbk_valid, dbk_last, ent_valid));
+    endtask
+
+    // STATUS, CTU_COUNT and BAD_TAG clear after a core reset, and no input is taken before the configuration
+    // has landed again.
+    task automatic cleared_after(input string phase);
+        logic [31:0] data;
+        realtime read_time;
+        for (int i = 0; i < 16; i++) begin
+            u_ahb.acquire();
+            u_ahb.read(STATUS, data);
+            read_time = $realtime;
+            u_ahb.release_bus();
+            if (!data[8] && first_accept_seen && first_accept_time < read_time - 24.0 * period_ns)
+                fail($sformatf("%s: input accepted at %0.2f ns, before CONFIG_LANDED (still low in the read at %0.2f ns)",
+                               phase, first_accept_time, read_time));
+        end
+        if (!data[8]) fail($sformatf("%s: CONFIG_LANDED not high 16 STATUS reads after the core reset", phase));
+        u_ahb.acquire();
+        u_ahb.check(STATUS, 32'h3, 32'h0);
+        u_ahb.check(BAD_TAG, 32'hffffffff, 32'h0);
+        u_ahb.check(CTU_COUNT, 32'hffffffff, 32'h0);
+        u_ahb.release_bus();
+    endtask
+
+    // A pulse between two edges while TAG_ERROR is set: the bit and BAD_TAG stay, and the streams go on.
+    task automatic pulse_between_edges();
+        logic [31:0] bad_tag;
+        corrupt_unit = 6;
+        wait (units_taken > corrupt_unit);
+        wait_cycles(150);
+        await_status(32'h1, 32'h1, "pulse_between_edges: returned tag altered");
+        read_register(BAD_TAG, bad_tag);
+        @(posedge clk);
+        #(period_ns * 0.35);
+        $display("phase pulse_between_edges: rst_n low for %0.2f ns between edges %0d and %0d", period_ns * 0.3, cycle,
+                 cycle + 1);
+        rst_n = 1'b0;
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        wait_cycles(60);
+        u_ahb.acquire();
+        u_ahb.check(STATUS, 32'h1, 32'h1);
+        u_ahb.check(BAD_TAG, 32'hffffffff, bad_tag);
+        u_ahb.release_bus();
+    endtask
+
+    // rst_n low for one clk period in the offset pass of CTU 0. A unit of CTU 1 is on the transform link, and
+    // CTU 2's source beats wait at the port for the store half that the pass holds. dbk_ready is held for
+    // HOLD_CYCLES at the pass's first beat, so that the reset comes while the neighbor returns an earlier unit of
+    // CTU 1, and at the end of the pass's last band search, where the offset decision has a window flag to
+    // reset. The returned beat in the first cycle after the core reset carries a wrong tag, which must set
+    // nothing, and an AHB transfer is under way in that cycle.
+    localparam int HOLD_CYCLES = 100;
+    localparam int RESET_AFTER_LAST_BEAT = 245;     // from the pass's last dbk beat to its last band position
+
+    task automatic one_cycle_reset();
+        int sampled_edge;
+        int id [0:3];
+
+        wait (dbk_in_pass);
+        @(negedge clk);
+        dbk_pause = 1'b1;
+        wait_cycles(HOLD_CYCLES);
+        @(negedge clk);
+        dbk_pause = 1'b0;
+        wait (dbk_ctu == 1);
+        sampled_edge = dbk_last_cycle[0] + RESET_AFTER_LAST_BEAT;
+        $display("phase one_cycle_reset: rst_n sampled low at edge %0d (residual %0d, dbk %0d, entropy %0d)",
+                 sampled_edge, residual_index, dbk_index, entropy_index);
+
+        // the bus is taken early, so that its transfers run through the reset
+        u_ahb.acquire();
+        if (cycle >= sampled_edge - 3) fail("one_cycle_reset: the AHB bus was not free in time");
+        wait (cycle >= sampled_edge - 3);
+        u_ahb.post(1'b1, 2'b10, LAMBDA, 1'b1, 3'd2, shadow_lambda, OKAY, '0, '0, id[0]);
+        u_ahb.post(1'b1, 2'b10, LAMBDA, 1'b0, 3'd2, '0, OKAY, 32'hffffffff, shadow_lambda, id[1]);
+        u_ahb.post(1'b1, 2'b10, ID, 1'b0, 3'd2, '0, OKAY, 32'hffffffff, 32'h1a5a0001, id[2]);
+        u_ahb.post(1'b1, 2'b10, CONTROL, 1'b0, 3'd2, '0, OKAY, 32'hffffffff, shadow_control, id[3]);
+        @(negedge clk);
+        if (xfm_res_valid !== 1'b1 || dbk_ctu != 1 || entropy_ctu != 0 || src_valid !== 1'b1)
+            fail($sformatf("one_cycle_reset: not in mid-traffic (xfm_res_valid %b, CTUs ended on dbk %0d, on entropy %0d, src_valid %b)",
+                           xfm_res_valid, dbk_ctu, entropy_ctu, src_valid));
+        corrupt_cycle = sampled_edge + 3;
+        pulse_rst_n(sampled_edge, 0.0);
+        first_cycle_after(sampled_edge, "one_cycle_reset");
+        if (xfm_rec_valid !== 1'b1)
+            fail("one_cycle_reset: no returned beat in the first cycle after the core reset");
+        if (u_ahb.address_id < 0 && u_ahb.data_id < 0)
+            fail("one_cycle_reset: no AHB transfer in the first cycle after the core reset");
+        u_ahb.finish_wait(id[3]);
+        u_ahb.release_bus();
+        cleared_after("one_cycle_reset");
+    endtask
+
+    // A pulse of 0.2 ns across a clk edge while source beats are taken and a unit is on the transform link.
+    task automatic short_pulse_reset();
+        int sampled_edge;
+        forever begin
+            @(negedge clk);
+            if (src_valid === 1'b1 && src_ready === 1'b1 && xfm_res_valid === 1'b1) break;
+            if (units_taken >= 3 * n_units) begin
+                fail("short_pulse_reset: no cycle with source beats taken and a unit in flight");
+                return;
+            end
+        end
+        sampled_edge = cycle + 2;
+        $display("phase short_pulse_reset: rst_n low for 0.20 ns across edge %0d (residual %0d, source %0d)",
+                 sampled_edge, residual_index, src_accepted);
+        pulse_rst_n(sampled_edge, 0.2);
+        first_cycle_after(sampled_edge, "short_pulse_reset");
+        cleared_after("short_pulse_reset");
     endtask
 
     // AHB RESET IN MID-TRAFFIC

@@ -10,6 +10,7 @@ module xfm_neighbor (
     input  int           corrupt_unit,   // unit whose first returned tag is altered
     input  int           missing_unit,   // unit whose first returned beat is left out
     input  int           spurious_unit,  // unit whose returns a stray beat follows
+    input  int           corrupt_cycle,  // cycle whose returned tag is altered
     output int           failures,
     output int           units_taken     // units taken since rst_n was last low
 );
@@ -29,6 +30,8 @@ module xfm_neighbor (
     int           unit_index;
     int           cycle;
     int           low_edges;             // clk edges in a row with rst_n low
+    logic [1:0]   pin_history;           // rst_n at the last two clk edges, the latest in bit 0
+    logic         core_restart;          // the core's flops take their reset at this edge
     logic         reset_acted;           // the core's first reset has acted
 
     initial begin
@@ -39,6 +42,7 @@ module xfm_neighbor (
         unit_tag = '0;
         cycle = 0;
         low_edges = 0;
+        pin_history = 2'b11;
         reset_acted = 1'b0;
         rec_valid = 1'b0;
         rec_tag = '0;
@@ -109,17 +113,20 @@ module xfm_neighbor (
     endtask
 
     // The neighbor is not reset with the core: units sent before rst_n still come back, and a unit cut short
-    // while rst_n is low is dropped. Until the core's first reset has acted (from the fourth clk edge with
-    // rst_n low, as the interface gives it), the link carries power-up state and is ignored.
+    // by the core reset is dropped. The core's flops take the reset two edges after an edge that samples rst_n
+    // low. Until the core's first reset has acted (from the fourth clk edge with rst_n low, as the interface
+    // gives it), the link carries power-up state and is ignored.
     always @(posedge clk) begin
         int slot;
         cycle = cycle + 1;
-        if (!rst_n) units_taken = 0;
+        core_restart = !pin_history[1];
+        pin_history = {pin_history[0], rst_n};
+        if (!rst_n || core_restart) units_taken = 0;
         low_edges = rst_n ? 0 : low_edges + 1;
         if (low_edges >= 4) reset_acted = 1'b1;
 
         // WHOLE UNITS IN
-        if (res_valid === 1'b1 && reset_acted) begin
+        if (res_valid === 1'b1 && reset_acted && !core_restart) begin
             if (unit_count == 0) unit_tag = res_tag;
             else if (res_tag !== unit_tag)
                 report($sformatf("unit %0d: tag changed from %02h to %02h inside the unit", units_taken, unit_tag,
@@ -133,7 +140,7 @@ module xfm_neighbor (
                 units_taken++;
             end
         end else if (unit_count != 0) begin
-            if (rst_n)
+            if (rst_n && !core_restart)
                 report($sformatf("unit %0d (tag %02h): residual stopped after %0d of %0d beats", units_taken,
                                  unit_tag, unit_count, tiles_of(unit_tag[7:6])));
             unit_count = 0;
@@ -143,7 +150,7 @@ module xfm_neighbor (
         slot = (cycle + 1) % RING;
         if (slot_used[slot]) begin
             rec_valid <= slot_valid[slot];
-            rec_tag <= slot_tag[slot];
+            rec_tag <= slot_tag[slot] ^ (cycle + 1 == corrupt_cycle ? 8'h0a : 8'h00);
             rec_data <= slot_data[slot];
             slot_used[slot] = 1'b0;
         end else begin
