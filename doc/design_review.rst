@@ -257,13 +257,25 @@ the same script writes and runs. An assertion's name is the word after
      - assertion
      - broken copy that it fails on
    * - rst_n alone: valids and readies low, returned beats unused
-     - ``core_reset``, with a held offset pass and a unit in flight
+     - ``core_reset``, with a held offset pass and a unit in flight. Its
+       phase ``one_cycle_reset`` holds rst_n low for one clk period at the
+       last band position of an offset pass, with a unit on the link, and
+       checks a source beat, a returned beat with a wrong tag and an AHB
+       transfer in the first cycle after. Its phase ``short_pulse_reset``
+       takes a 0.2 ns pulse across an edge while source beats are taken.
      - ``core_reset``
      - dbk_valid without its reset
-   * - rst_n alone: readies low until the configuration lands
-     - every run, at its first reset; ``core_reset``
+   * - rst_n alone: readies low until the configuration lands, and STATUS,
+       CTU_COUNT and BAD_TAG cleared, also after a one-cycle core reset
+     - every run, at its first reset; ``core_reset`` with its phases
+       ``one_cycle_reset`` and ``short_pulse_reset``
      - ``ready_after_config``
      - the landed flag set in reset
+   * - rst_n alone: a pulse that no clk edge samples changes nothing
+     - ``core_reset``, phase ``pulse_between_edges`` (TAG_ERROR and BAD_TAG
+       kept, every stream unbroken)
+     - none (the testbench checks the registers and the streams)
+     -
    * - hresetn alone: OKAY, ready, no write while asserted
      - every run, at its first reset; ``ahb_reset``
      - ``ahb_reset``

@@ -204,8 +204,11 @@ Resets at the ports
 
 The core reset follows the rst_n pin through a two-flop synchroniser, so it
 starts at the second or third clk edge after the pin falls and ends at the
-second or third edge after it rises. In test_mode the pin drives the core
-reset directly. hresetn acts from the first hclk edge at which it is low, and
+second or third edge after it rises. The pin is sampled only at clk edges and
+has no minimum width. A pulse that no clk edge samples low does nothing, and
+one that a single edge samples low, however short, gives a core reset of
+exactly one cycle, which acts at the ports as a longer one does. In test_mode
+the pin drives the core reset directly. hresetn acts from the first hclk edge at which it is low, and
 its release is synchronous to hclk. Each reset leaves the other side running.
 
 .. table:: rst_n alone
