@@ -1,8 +1,40 @@
-diff --git a/tb/intra_sao_tb.sv b/tb/intra_sao_tb.sv
-index 4ea5523..1d7046f 100644
 --- a/tb/intra_sao_tb.sv
 +++ b/tb/intra_sao_tb.sv
-@@ -1068,12 +1068,17 @@ module intra_sao_tb;
+@@ -921,6 +921,13 @@
+         repeat (n) @(posedge clk);
+     endtask
+ 
++    // Under ECO 1 the status copy returns within 43 core cycles of the end of a core reset, which ends
++    // at most 3 edges after rst_n rises.
++    localparam real STATUS_AFTER_RESET_CYCLES = 46.0;
++    realtime rst_n_rise_time = 0.0;
++
++    always @(posedge rst_n) rst_n_rise_time = $realtime;
++
+     // CORE RESET RELEASE
+     // rst_n is released late in a clk cycle, away from both clock edges. Source and mode beats are offered
+     // from the first edge after release, and none may be taken before the configuration has landed: a STATUS
+@@ -936,7 +943,8 @@
+             u_ahb.read(STATUS, data);
+             read_time = $realtime;
+             u_ahb.release_bus();
+-            if (!data[8] && first_accept_seen && first_accept_time < read_time - 24.0 * period_ns)
++            if (!data[8] && first_accept_seen && first_accept_time < read_time - 24.0 * period_ns
++                && read_time > rst_n_rise_time + STATUS_AFTER_RESET_CYCLES * period_ns)
+                 fail($sformatf("input accepted at %0.2f ns, before CONFIG_LANDED (still low in the read at %0.2f ns)",
+                                first_accept_time, read_time));
+         end
+@@ -1127,7 +1135,8 @@
+             u_ahb.read(STATUS, data);
+             read_time = $realtime;
+             u_ahb.release_bus();
+-            if (!data[8] && first_accept_seen && first_accept_time < read_time - 24.0 * period_ns)
++            if (!data[8] && first_accept_seen && first_accept_time < read_time - 24.0 * period_ns
++                && read_time > rst_n_rise_time + STATUS_AFTER_RESET_CYCLES * period_ns)
+                 fail($sformatf("%s: input accepted at %0.2f ns, before CONFIG_LANDED (still low in the read at %0.2f ns)",
+                                phase, first_accept_time, read_time));
+         end
+@@ -1234,12 +1243,17 @@
      task automatic ahb_reset_sequence();
          int write_id;
          int read_id;
@@ -21,7 +53,7 @@ index 4ea5523..1d7046f 100644
  
          u_ahb.acquire();
          @(posedge hclk);
-@@ -1092,11 +1097,346 @@ module intra_sao_tb;
+@@ -1258,11 +1272,346 @@
          u_ahb.write(MODE_COST, shadow_cost);
          u_ahb.write(CONTROL, shadow_control);
          u_ahb.release_bus();
@@ -370,7 +402,7 @@ index 4ea5523..1d7046f 100644
      endtask
  
      // ERRORS UNDER TRAFFIC
-@@ -1182,20 +1522,21 @@ module intra_sao_tb;
+@@ -1348,20 +1697,21 @@
  
      // STICKY STATUS AROUND A CLEAR
      // An offset counts core cycles from the write of a STATUS clear to an event at the ports, 0 being the first clk
@@ -403,7 +435,7 @@ index 4ea5523..1d7046f 100644
      function automatic int landing_of(input logic [SWEEP_LENGTH-1:0] kept);
          for (int landing = LANDING_FIRST; landing <= LANDING_LAST; landing++) begin
              logic fits;
-@@ -1213,10 +1554,10 @@ module intra_sao_tb;
+@@ -1379,10 +1729,10 @@
          for (int i = 0; i < SWEEP_LENGTH; i++) outcomes = {outcomes, kept[i] ? "1" : "0"};
          landing = landing_of(kept);
          if (landing < 0)
@@ -417,7 +449,7 @@ index 4ea5523..1d7046f 100644
                       SWEEP_FIRST + SWEEP_LENGTH - 1, outcomes);
      endtask
  
-@@ -1315,7 +1656,7 @@ module intra_sao_tb;
+@@ -1481,7 +1831,7 @@
          judge_sweep("framing_landing_sweep", kept, landing);
      endtask
  
@@ -426,7 +458,7 @@ index 4ea5523..1d7046f 100644
      task automatic framing_clear_in_flight(input int landing);
          int cycles [0:3];
          int offsets [0:3];
-@@ -1326,9 +1667,9 @@ module intra_sao_tb;
+@@ -1492,9 +1842,9 @@
          logic kept;
          $display("phase framing_clear_in_flight at cycle %0d", cycle);
          offsets[0] = -40;
@@ -439,7 +471,7 @@ index 4ea5523..1d7046f 100644
          do begin
              k = grid_point(cycle + 60, offsets[0]);
              for (int i = 0; i < count; i++) cycles[i] = grid_cycle + 100 * k + offsets[i];
-@@ -1339,7 +1680,7 @@ module intra_sao_tb;
+@@ -1505,7 +1855,7 @@
          end while (!(placed && taken));
          sticky_read(grid_cycle + 100 * k, offsets[count - 1], 1, kept);
          if (kept !== sticky_kept(offsets[count - 1], landing))
@@ -448,7 +480,7 @@ index 4ea5523..1d7046f 100644
                             offsets[0], offsets[count - 1], landing));
          else
              $display("framing_clear_in_flight: SOURCE_FRAMING %b after events at offsets %0d to %0d", kept, offsets[0],
-@@ -1402,8 +1743,8 @@ module intra_sao_tb;
+@@ -1568,8 +1918,8 @@
          judge_sweep("tag_landing_sweep", kept, landing);
      endtask
  
@@ -459,7 +491,7 @@ index 4ea5523..1d7046f 100644
      task automatic tag_mismatch_bursts(input int landing);
          int u;
          int t0;
-@@ -1414,24 +1755,25 @@ module intra_sao_tb;
+@@ -1580,24 +1930,25 @@
          logic kept;
          $display("phase tag_mismatch_bursts at cycle %0d", cycle);
          for (int burst = 0; burst < 2; burst++) begin
@@ -493,7 +525,7 @@ index 4ea5523..1d7046f 100644
              check_bad_tag(u, t0, altered_to);
          end
  
-@@ -1566,8 +1908,14 @@ module intra_sao_tb;
+@@ -1732,8 +2083,14 @@
          release_core();
  
          case (test_name)
@@ -510,8 +542,6 @@ index 4ea5523..1d7046f 100644
              "errors": errors_sequence();
              "rows": stalled_pass_sequence();
              "banks13": tag_status_sequence();
-diff --git a/tb/range/interface_rules.sv b/tb/range/interface_rules.sv
-index 878ed11..d49c593 100644
 --- a/tb/range/interface_rules.sv
 +++ b/tb/range/interface_rules.sv
 @@ -1,8 +1,12 @@
@@ -529,7 +559,7 @@ index 878ed11..d49c593 100644
  ) (
      input logic        clk,
      input logic        hclk,
-@@ -12,8 +16,8 @@ module interface_crossing_check #(
+@@ -12,8 +16,8 @@
      input logic        config_capture,
      input logic [48:0] ahb_config,
      input logic [48:0] core_config,
@@ -540,7 +570,7 @@ index 878ed11..d49c593 100644
      input logic        tag_error_event,
      input logic        framing_error_event,
      input logic        tag_error,
-@@ -25,8 +29,10 @@ module interface_crossing_check #(
+@@ -25,8 +29,10 @@
      int   status_wait = 0;
      int   config_longest = 0;
      int   status_longest = 0;
@@ -552,11 +582,10 @@ index 878ed11..d49c593 100644
      logic tag_event_seen = 1'b0;
      logic framing_event_seen = 1'b0;
  
-@@ -36,10 +42,19 @@ module interface_crossing_check #(
-         end
+@@ -37,9 +43,18 @@
      end
  
-+    always @(posedge clk) begin
+     always @(posedge clk) begin
 +        if (core_reset !== 1'b0) begin
 +            since_core_reset <= 0;
 +        end else if (since_core_reset <= AFTER_CORE_RESET) begin
@@ -564,7 +593,7 @@ index 878ed11..d49c593 100644
 +        end
 +    end
 +
-     always @(posedge clk) begin
++    always @(posedge clk) begin
          if (!reset_seen || core_reset !== 1'b0 || ahb_reset !== 1'b0) begin
              config_wait <= 0;
              status_wait <= 0;
@@ -572,7 +601,7 @@ index 878ed11..d49c593 100644
          end else begin
              if (ahb_config !== ahb_config_seen) begin
                  config_wait <= 0;
-@@ -57,27 +72,32 @@ module interface_crossing_check #(
+@@ -57,27 +72,32 @@
                  status_wait <= 0;
              end else if (ahb_status !== core_status) begin
                  status_wait <= status_wait + 1;
@@ -612,7 +641,7 @@ index 878ed11..d49c593 100644
              end
          end
          tag_event_seen     <= core_reset === 1'b0 && tag_error_event === 1'b1;
-@@ -93,6 +113,83 @@ module interface_crossing_check #(
+@@ -93,6 +113,83 @@
  
  endmodule
  
@@ -696,7 +725,7 @@ index 878ed11..d49c593 100644
  // AHB SLAVE IN RESET
  // From the first hclk edge with hresetn low the slave answers OKAY, ready and with zero data,
  // and no register takes a write.
-@@ -408,14 +505,39 @@ bind ahb_registers interface_crossing_check u_crossing_rules (
+@@ -408,14 +505,39 @@
      .ahb_config          ({control, pic_width, pic_height32, lambda, mode_cost}),
      .core_config         ({config_sao_chroma, config_sao_luma, config_pic_width, config_pic_height32, config_lambda,
                             config_mode_cost}),
