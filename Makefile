@@ -280,3 +280,4 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk
+include eco.mk

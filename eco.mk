@@ -1,0 +1,34 @@
+# ECO 1
+ECO1 := intra_sao_eco1
+ECO1_BUILD := build/$(ECO1)
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO1_DESIGN := $(ECO1_BUILD)/design.json
+ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+ECO1_NETLIST := $(ECO1_BUILD)/synth.v
+RELEASE_DB := build/$(TOP)/final/final.odb
+RELEASE_NETLIST := build/$(TOP)/final/final.v
+RELEASE_DEF := build/$(TOP)/final.def
+
+.PHONY: eco1_src eco1_synth eco1_patch eco1 eco1_final eco1_gds eco1_views eco1_committed_views \
+	eco1_figures eco1_picture eco1_equiv eco1_all eco1_patch_bad
+
+# The stages take the ECO's folder as their build; private keeps it from the release's stages
+# that they depend on.
+eco1_src eco1_synth eco1_patch eco1_patch_bad eco1 eco1_final eco1_gds eco1_views eco1_figures eco1_picture \
+eco1_equiv: private BUILD := $(ECO1_BUILD)
+
+# PATCHED SOURCES
+eco1_src:
+	$(call stage,src,$(RTL_FILES) $(wildcard $(RTL_INCLUDES)/*.svh) $(shell find tb -type f | sort) $(ECO1_PATCHES) design.json flow/eco_design.py,\
+	    rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb && cp -r rtl tb $(ECO1_SRC)/ && \
+	    for file in $(abspath $(ECO1_PATCHES)); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$file || exit 1; done && \
+	    python3 flow/eco_design.py design.json $(ECO1_SRC) $(ECO1_DESIGN))
+
+# SYNTHESIS
+# The release's script and settings on the patched RTL.
+eco1_synth: private RTL_FILES := $(ECO1_RTL_FILES)
+eco1_synth: private RTL_INCLUDES := $(ECO1_SRC)/rtl
+eco1_synth: eco1_src
+	$(call stage,synth,$(RTL_FILES) $(FUNC_SDC) $(SETTINGS) tools/synth.tcl tools/tools.mk,\
+	    $(call synth_cmd,$(ECO1_NETLIST),$(ECO1_BUILD)/synth))
