@@ -32,3 +32,14 @@ eco1_synth: private RTL_INCLUDES := $(ECO1_SRC)/rtl
 eco1_synth: eco1_src
 	$(call stage,synth,$(RTL_FILES) $(FUNC_SDC) $(SETTINGS) tools/synth.tcl tools/tools.mk,\
 	    $(call synth_cmd,$(ECO1_NETLIST),$(ECO1_BUILD)/synth))
+
+# FUNCTIONAL PATCH
+# The changed cones of the new netlist against the release's routed netlist, as lists for the
+# layout stage. patch_cones.txt counts the cells of the patch cones.
+ECO1_PATCH := $(ECO1_BUILD)/patch/patch.tcl
+eco1_patch: eco1_synth final
+	$(call stage,patch,$(ECO1_NETLIST) $(RELEASE_NETLIST) $(SETTINGS) flow/eco_patch.py,\
+	    python3 flow/eco_patch.py --new $(ECO1_NETLIST) --old $(RELEASE_NETLIST) \
+	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' \
+	        --inserted '$(call settings_list,$$scan_out_port)*' --sync-first-stage '$(call settings_list,$$scan_sync_first_stage)' \
+	        --patch $(ECO1_PATCH) --report $(ECO1_BUILD)/patch/report.txt --cones $(ECO1_BUILD)/patch_cones.txt)
