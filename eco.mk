@@ -43,3 +43,14 @@ eco1_patch: eco1_synth final
 	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' \
 	        --inserted '$(call settings_list,$$scan_out_port)*' --sync-first-stage '$(call settings_list,$$scan_sync_first_stage)' \
 	        --patch $(ECO1_PATCH) --report $(ECO1_BUILD)/patch/report.txt --cones $(ECO1_BUILD)/patch_cones.txt)
+
+# LAYOUT
+# The patch on the release's routed database, placed and routed with the release's cells
+# locked, then the release's finishing script.
+eco1: eco1_patch final
+	$(call stage,eco1,$(RELEASE_DB) $(ECO1_PATCH) $(FUNC_SDC) $(SETTINGS) $(CORNER_TCL) flow/eco1.tcl tools/tools.mk,\
+	    PATCH=$(ECO1_PATCH) $(call routed_cmd,eco1,$(RELEASE_DB)))
+
+eco1_final: eco1
+	$(call stage,final,$(ECO1_BUILD)/eco1/eco1.odb $(FUNC_SDC) $(SETTINGS) $(CORNER_TCL) flow/final.tcl tools/tools.mk,\
+	    FINAL_DEF=$(ECO1_BUILD)/final.def TOP=$(TOP) $(call routed_cmd,final,$(ECO1_BUILD)/eco1/eco1.odb))
