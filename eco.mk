@@ -54,3 +54,80 @@ eco1: eco1_patch final
 eco1_final: eco1
 	$(call stage,final,$(ECO1_BUILD)/eco1/eco1.odb $(FUNC_SDC) $(SETTINGS) $(CORNER_TCL) flow/final.tcl tools/tools.mk,\
 	    FINAL_DEF=$(ECO1_BUILD)/final.def TOP=$(TOP) $(call routed_cmd,final,$(ECO1_BUILD)/eco1/eco1.odb))
+
+# HAND-OFF
+# The release's GDS merge and view scripts on the ECO's layout.
+ECO1_VIEWS := $(ECO1_BUILD)/views
+eco1_gds eco1_views: private FINAL_DEF := $(ECO1_BUILD)/final.def
+eco1_gds eco1_views: private FINAL_GDS := $(ECO1_BUILD)/final.gds
+eco1_views: private VIEWS := $(ECO1_VIEWS)
+
+eco1_gds: eco1_final
+	$(call stage,gds,$(FINAL_DEF) $(SETTINGS) flow/merge_gds.py,\
+	    $(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd out=$(FINAL_GDS) -rd top=$(TOP) \
+	        -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(call settings_list,$$tech_lef $$cell_lefs $$sram_lefs)" \
+	        -rd gds="$(call settings_list,$$cell_gds)" -rd empty_allowed="$(call settings_list,$$sram_masters)")
+
+eco1_views: eco1_final eco1_gds
+	$(call stage,views,$(BUILD)/final/final.odb $(BUILD)/final/final.v $(BUILD)/final/final.spef $(FINAL_GDS) \
+	        $(FUNC_SDC) constraints/shift.sdc $(SETTINGS) flow/views.tcl flow/abstract_outline.py flow/handoff_sdc.tcl tools/tools.mk,\
+	    mkdir -p $(VIEWS)/work && grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/work/$(TOP)_views.sdc && \
+	    $(call views_cmd,slow,ABSTRACT=$(VIEWS)/work/$(TOP)_abstract.lef) && $(call views_cmd,fast,) && \
+	    $(KLAYOUT) -zz -r flow/abstract_outline.py -rd raw=$(VIEWS)/work/$(TOP)_abstract.lef -rd def_file=$(FINAL_DEF) \
+	        -rd tech_lef=$(call settings_list,$$tech_lef) -rd signal_layers=$(call settings_list,$$route_signal_layers) \
+	        -rd out=$(VIEWS)/$(TOP).lef && \
+	    $(call handoff_sdc_cmd,func) && $(call handoff_sdc_cmd,shift) && \
+	    cp $(BUILD)/final/final.v $(VIEWS)/$(TOP).v && cp $(BUILD)/final/final.spef $(VIEWS)/$(TOP).spef && \
+	    cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds && \
+	    cmp $(VIEWS)/$(TOP).lef build/$(TOP)/views/$(TOP).lef && echo "views: the abstract equals the release's")
+
+# The small views that the repository keeps for ECO 1, beside the release's.
+eco1_committed_views: eco1_views
+	mkdir -p views/eco1
+	cp $(addprefix $(ECO1_VIEWS)/,$(COMMITTED_VIEWS)) views/eco1/
+	@ls -l $(addprefix views/eco1/,$(COMMITTED_VIEWS))
+
+# The patch must refuse a unit that the change does not lie in.
+eco1_patch_bad: eco1_synth final
+	@mkdir -p $(ECO1_BUILD)/checks
+	@python3 flow/eco_patch.py --new $(ECO1_NETLIST) --old $(RELEASE_NETLIST) \
+	    --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_output_stage --ports 'dbk_*' \
+	    --inserted '$(call settings_list,$$scan_out_port)*' --patch $(ECO1_BUILD)/checks/patch.tcl \
+	    --report $(ECO1_BUILD)/checks/report.txt --cones $(ECO1_BUILD)/checks/cones.txt \
+	    > $(ECO1_BUILD)/checks/patch_bad.txt 2>&1; status=$$?; cat $(ECO1_BUILD)/checks/patch_bad.txt; \
+	    if [ $$status -ne 0 ] && grep -q "endpoints outside u_output_stage changed" $(ECO1_BUILD)/checks/patch_bad.txt; then \
+	        echo "eco_patch refused the wrong unit, as it must"; \
+	    else echo "eco_patch took a change outside its unit or could not run (exit $$status)"; exit 1; fi
+
+# FIGURES
+# Cells added, removed, resized and moved, nets whose wires differ and the layers they use,
+# between the release's final DEF and the ECO's.
+eco1_figures: eco1_final
+	$(call stage,figures,$(RELEASE_DEF) $(ECO1_BUILD)/final.def flow/eco_figures.py,\
+	    python3 flow/eco_figures.py $(RELEASE_DEF) $(ECO1_BUILD)/final.def --out $(ECO1_BUILD)/figures \
+	        --filler $(call settings_list,$$filler_cells))
+	@cat $(ECO1_BUILD)/figures/figures.txt $(ECO1_BUILD)/eco1/timing.txt
+	@grep -E "^(drc|antenna)_violations" $(ECO1_BUILD)/eco1/summary.txt
+
+# PICTURE
+# The ECO's cells over the release's placement: added cells in one colour, the release's
+# removed cells in another. A script error leaves the gui waiting, so each run is bounded.
+eco1_picture: eco1_figures
+	$(call stage,pictures,$(RELEASE_DEF) $(ECO1_BUILD)/final.def $(ECO1_BUILD)/figures/added.txt \
+	        $(ECO1_BUILD)/figures/removed.txt $(SETTINGS) flow/eco_picture.tcl,\
+	    for view in whole unit; do \
+	        QT_QPA_PLATFORM=offscreen DEF=$(ECO1_BUILD)/final.def START_DEF=$(RELEASE_DEF) VIEW=$$view \
+	            ADDED=$(ECO1_BUILD)/figures/added.txt REMOVED=$(ECO1_BUILD)/figures/removed.txt \
+	            IMAGE=$(ECO1_BUILD)/pictures/eco1_$$view.png \
+	            timeout 600 $(PIN) openroad -gui -threads $(THREADS) -no_init -no_splash flow/eco_picture.tcl || exit 1; \
+	    done)
+
+# EQUIVALENCE
+# The ECO's routed netlist against the patched RTL, with the synthesis stages of that RTL.
+eco1_equiv: private EQUIV := $(ECO1_BUILD)/equiv
+eco1_equiv: private RTL_FILES := $(ECO1_RTL_FILES)
+eco1_equiv: private RTL_INCLUDES := $(ECO1_SRC)/rtl
+eco1_equiv: eco1_final eco1_synth
+	$(equiv_cmd) check eco1 $(BUILD)/final/final.v $(BUILD)/synth/stages
+
+eco1_all: eco1_views eco1_figures eco1_picture eco1_equiv
