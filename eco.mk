@@ -11,7 +11,7 @@ RELEASE_NETLIST := build/$(TOP)/final/final.v
 RELEASE_DEF := build/$(TOP)/final.def
 
 .PHONY: eco1_src eco1_synth eco1_patch eco1 eco1_final eco1_gds eco1_views eco1_committed_views \
-	eco1_figures eco1_picture eco1_equiv eco1_all eco1_patch_bad
+	eco1_figures eco1_picture eco1_equiv eco1_all eco1_patch_bad eco1_scan_shift
 
 # The stages take the ECO's folder as their build; private keeps it from the release's stages
 # that they depend on.
@@ -130,4 +130,9 @@ eco1_equiv: private RTL_INCLUDES := $(ECO1_SRC)/rtl
 eco1_equiv: eco1_final eco1_synth
 	$(equiv_cmd) check eco1 $(BUILD)/final/final.v $(BUILD)/synth/stages
 
-eco1_all: eco1_views eco1_figures eco1_picture eco1_equiv
+# SCAN
+# A pattern through all 30 chains of the ECO's routed netlist, with the kit's cell models.
+eco1_scan_shift: eco1_final
+	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(ECO1_BUILD)/final/final.v --out $(ECO1_BUILD)/checks/scan_shift
+
+eco1_all: eco1_views eco1_figures eco1_picture eco1_equiv eco1_scan_shift

@@ -413,6 +413,10 @@ class Netlist:
         return points
 
 
+class ScanHop(Exception):
+    pass
+
+
 def is_inverter(netlist, instance):
     return instance != "port" and netlist.instances[instance][0].startswith("INV")
 
@@ -715,10 +719,74 @@ def main():
             if pin.split("[")[0] in library[master].outputs and net not in mapping:
                 mapping[net] = ("new", new_net_name(net))
 
+    # EDITS
+    # Connections are listed in the order that they are made, each as instance, pin and net.
+    # Nets and instances of the old netlist keep their names.
+    connections = []
+    readers = {net: list(entries) for net, entries in old.readers.items()}
+    pin_net = {}
+
+    def current(instance, pin):
+        return pin_net.get((instance, pin), old.instances[instance][1].get(pin) if instance in old.instances else None)
+
+    def connect(instance, pin, net):
+        before = current(instance, pin)
+        if before == net:
+            return
+        if before is not None and before in readers and (instance, pin) in readers[before]:
+            readers[before].remove((instance, pin))
+        pin_net[(instance, pin)] = net
+        readers.setdefault(net, []).append((instance, pin))
+        connections.append((instance, pin, net))
+
+    # The chain's next scan input, or scan output port, reached from a net through buffers and
+    # inverters. The hop is cut at the first cell from which every later cell serves the chain
+    # alone, so that buffers shared with logic keep their loads; the part left behind must not
+    # invert.
+    def scan_readers(net):
+        paths = []
+
+        def walk(net, path, depth):
+            for reader, pin in readers.get(net, []):
+                if reader == "port":
+                    if path:
+                        paths.append(path + [("port", pin)])
+                    else:
+                        raise ScanHop(f"net {net} drives scan output {pin} directly")
+                elif pin == "SI":
+                    paths.append(path + [(reader, pin)])
+                elif depth < 8 and reader in old.instances and (is_buffer(old, reader) or is_inverter(old, reader)):
+                    walk(current(reader, "Y"), path + [(reader, pin)], depth + 1)
+
+        walk(net, [], 0)
+        found = []
+        for path in paths:
+            cut = len(path) - 1
+            while cut > 0 and len(readers.get(current(path[cut - 1][0], "Y"), [])) == 1:
+                cut -= 1
+            if path[cut][0] == "port":
+                raise ScanHop(f"the scan output {path[cut][1]} shares its buffer with logic")
+            if sum(1 for instance, pin in path[:cut] if is_inverter(old, instance)) % 2:
+                raise ScanHop(f"the scan hop to {path[-1][0]} would lose an inversion")
+            found.append(path[cut])
+        return found
+
+    def chain_hop(net):
+        try:
+            return scan_readers(net)
+        except ScanHop as error:
+            raise SystemExit(f"eco_patch: {error}")
+
+    def clean_hop(name):
+        try:
+            return bool(scan_readers(old.instances[name][1]["QN"]))
+        except ScanHop:
+            return False
+
     # SIBLINGS
     # A new register takes its clock leaf and scan enable from an existing register of the unit
-    # on the same clock, the nearest one in the registers' own connections, and follows it in
-    # its scan chain.
+    # on the same clock, the nearest one in the registers' own connections whose scan hop can be
+    # cut, and follows it in its scan chain.
     def clock_of(netlist, instance):
         return netlist.instances[instance][1].get("CLK")
 
@@ -741,7 +809,7 @@ def main():
         while layer and chosen is None:
             following = sorted({other for member in layer for other in neighbours[member]} - seen)
             candidates = [other for other in following if other in old.instances and other not in removed_registers
-                          and clock_of(new, other) == clock]
+                          and clock_of(new, other) == clock and clean_hop(other)]
             if candidates:
                 chosen = candidates[0]
             seen.update(following)
@@ -750,26 +818,6 @@ def main():
             raise SystemExit(f"eco_patch: no register on the clock of {name} to follow")
         siblings[name] = chosen
         say(f"  {name} follows {chosen} (clock {clock}, leaf {clock_of(old, chosen)})")
-
-    # EDITS
-    # Connections are listed in the order that they are made, each as instance, pin and net.
-    # Nets and instances of the old netlist keep their names.
-    connections = []
-    readers = {net: list(entries) for net, entries in old.readers.items()}
-    pin_net = {}
-
-    def current(instance, pin):
-        return pin_net.get((instance, pin), old.instances[instance][1].get(pin) if instance in old.instances else None)
-
-    def connect(instance, pin, net):
-        before = current(instance, pin)
-        if before == net:
-            return
-        if before is not None and before in readers and (instance, pin) in readers[before]:
-            readers[before].remove((instance, pin))
-        pin_net[(instance, pin)] = net
-        readers.setdefault(net, []).append((instance, pin))
-        connections.append((instance, pin, net))
 
     cell_names = {cell_name: f"{args.prefix}_cell_{index}" for index, cell_name in enumerate(added_cells)}
     for cell_name in added_cells:
@@ -796,25 +844,11 @@ def main():
         connect(driver, "A", f"{inverter}_out")
 
     # SCAN CHAINS
-    def scan_readers(net):
-        found = []
-        for reader, pin in readers.get(net, []):
-            if reader == "port":
-                continue
-            if pin == "SI":
-                found.append((reader, pin))
-            elif reader in old.instances and is_buffer(old, reader):
-                output = current(reader, "Y")
-                further = readers.get(output, [])
-                if further and all(entry[1] == "SI" or entry[0] == "port" or (entry[0] in old.instances and is_buffer(old, entry[0]))
-                                   for entry in further):
-                    found.append((reader, pin))
-        return found
-
     # A removed register leaves its chain: what read its output on the chain reads its scan input.
+    # Hops that can't be cut stop the patch.
     for name in removed_registers:
         source = current(name, "SI")
-        for reader, pin in scan_readers(current(name, "QN")):
+        for reader, pin in chain_hop(current(name, "QN")):
             connect(reader, pin, source)
 
     # New registers follow their sibling, in the order that their data flows, with each
@@ -843,7 +877,7 @@ def main():
                     order.insert(order.index(name) + 1, second)
         if is_first_stage(order[-1]):
             raise SystemExit(f"eco_patch: the run after {sibling} would end on a first stage")
-        chain_readers = scan_readers(current(sibling, "QN"))
+        chain_readers = chain_hop(current(sibling, "QN"))
         previous = current(sibling, "QN")
         for name in order:
             connect(name, "SI", previous)
