@@ -712,7 +712,6 @@ def main():
         targets.append((instance, pin, net))
     for inverter, net, driver in inverters:
         resolve(net)
-    added_set = set(added_cells)
     for cell_name in added_cells:
         master, pins = new.instances[cell_name]
         for pin, net in pins.items():
