@@ -1,0 +1,159 @@
+include = ["signoff/intra_sao_eco1.limits.toml", "signoff/power_sources.toml"]
+design = "build/intra_sao_eco1/design.json"
+patience = 3
+
+[files]
+synth = "build/intra_sao_eco1/synth.v"
+def = "build/intra_sao_eco1/final.def"
+gds = "build/intra_sao_eco1/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 30 chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and passes a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.config_ack", "u_ahb_registers.config_request", "u_ahb_registers.status_ack", "u_ahb_registers.status_request"]
+reason = "request and acknowledge of the configuration and status handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.reset_request", "u_ahb_registers.reset_ack"]
+reason = "request and acknowledge of the core reset notice, a four-phase handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.hold_control", "u_ahb_registers.hold_pic_width", "u_ahb_registers.hold_pic_height32", "u_ahb_registers.hold_lambda", "u_ahb_registers.hold_mode_cost"]
+reason = "configuration words held stable while the request is up; the core takes them when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.hold_tag_error", "u_ahb_registers.hold_framing", "u_ahb_registers.hold_landed", "u_ahb_registers.hold_ctu_count", "u_ahb_registers.hold_bad_tag"]
+reason = "status words held stable while the request is up; the AHB side takes them into the copies and into tag_error_sticky and framing_sticky when the synchronised request arrives"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave serves SEQ like NONSEQ, so HTRANS[0] is not needed, and no register has a field in HWDATA[31:24]"
+
+# RETIMED
+[[retimed]]
+registers = ["u_reference_builder.u_angular_predictor.u_predictor_dc.*"]
+reason = "the eight far_enable copies always hold one value, and synthesis spreads their loads among them unevenly (15, 3, 8 and 2 loads where the RTL gives each the same), which the proof cannot follow; the flow's equivalence checker proves the routed netlist equal to the RTL"
+
+# ECO
+[frozen]
+start = "build/intra_sao/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_173258_",
+    "_173259_",
+    "_173269_",
+    "_173271_",
+    "_173302_",
+    "_174197_",
+    "_174198_",
+    "_174199_",
+    "_174200_",
+    "_197755_",
+    "_197767_",
+    "_218253_",
+    "_218254_",
+    "_218255_",
+    "_218256_",
+    "_231024_",
+    "_231050_",
+    "_231100_",
+    "_231210_",
+    "_231211_",
+    "_239803_",
+    "_239806_",
+    "_239807_",
+    "_239808_",
+    "_239810_",
+    "_239811_",
+    "_239812_",
+    "_239813_",
+    "_239853_",
+    "_239854_",
+    "rebuffer14467",
+    "rebuffer14469",
+    "rebuffer33513",
+    "rebuffer33514",
+    "rebuffer33516",
+    "rebuffer36572",
+    "rebuffer36598",
+    "rebuffer36599",
+    "rebuffer38238",
+    "rebuffer39480",
+    "rebuffer39481",
+    "rebuffer7485",
+    "remap40070",
+    "remap40084",
+    "remap40085",
+    "remap40086",
+    "remap40087",
+    "remap40217",
+    "u_ahb_registers.clear_pending[0]$_SDFF_PP0_",
+    "u_ahb_registers.clear_pending[1]$_SDFF_PP0_",
+    "u_ahb_registers.framing_copy$_DFF_P_",
+    "u_ahb_registers.hold_clear[0]$_SDFFE_PP0P_",
+    "u_ahb_registers.hold_clear[1]$_SDFFE_PP0P_",
+    "u_ahb_registers.tag_error_copy$_DFF_P_",
+    "u_ahb_registers.framing_sticky$_SDFF_PP0_",
+    "u_ahb_registers.reset_ack$_SDFF_PP0_",
+    "u_ahb_registers.reset_pending$_SDFF_PP0_",
+    "u_ahb_registers.reset_request$_DFFE_PP_",
+    "u_ahb_registers.tag_error_sticky$_SDFF_PP0_",
+    "u_ahb_registers.u_reset_ack_sync.stage_0$_DFF_P_",
+    "u_ahb_registers.u_reset_ack_sync.stage_1$_DFF_P_",
+    "u_ahb_registers.u_reset_request_sync.stage_0$_DFF_P_",
+    "u_ahb_registers.u_reset_request_sync.stage_1$_DFF_P_",
+]
+reason = "the cells of the status path's changed cones that the ECO removes (the sticky-bit clears, the old status copies and their gates) and the nine flops it adds, which join the hclk and clk trees at existing leaves"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eco1/intra_sao.lef"
+built = "build/intra_sao_eco1/views/intra_sao.lef"
+
+[[rebuilt]]
+committed = "views/eco1/intra_sao_*.lib"
+built = "build/intra_sao_eco1/views/intra_sao_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/intra_sao_*.sdc"
+built = "build/intra_sao_eco1/views/intra_sao_*.sdc"
