@@ -579,19 +579,23 @@ had already reached the sticky bits are cleared by hresetn.
 Size of the ECO
 ~~~~~~~~~~~~~~~
 
-The patched RTL is synthesised with release 1.0's script and settings, and
-the fan-in cones of the registers that change or are new, and of the
-ahb_hrdata bits that read STATUS, hold 230 cells in that netlist: 9 new
-registers (the two sticky bits, reset_request, reset_pending, reset_ack and
-the four stages of the notice's two synchronisers) and 221 gates. The ECO
-copies at most these cells, so they bound the cells it adds from the
-patch. On top of them we allow 41 cells for repair and hold buffers: two
-for each new register, whose data and scan inputs may each need a hold
-buffer at FF as release 1.0's crossing registers did, and one for every ten
-cone cells, for slew and setup repair on the changed nets. Cells added must
-therefore stay at or below 271. Cells moved are bounded by the frozen
-table's exceptions, the removed cells of the changed cones and the new
-registers, since every other cell is locked during placement.
+The patched RTL is synthesised with release 1.0's script and settings. The
+fan-in cones of the registers that change or are new, and of the ahb_hrdata
+bits that read STATUS, hold 377 cells in that netlist (make target
+eco1_patch, file patch_cones.txt): 10 registers and 367 gates. Eight
+registers are new (the two sticky bits, reset_request, reset_ack and the four
+stages of the notice's two synchronisers), and config_request and status_ack
+are built anew because their resets change. Most of the gates are the hold
+registers' enable multiplexers, whose enables now wait for the notice; 319
+of them exist in release 1.0 as they are. The ECO copies at most these
+cells, so they bound the cells it adds from the patch. On top of them we
+allow 58 cells for repair and hold buffers: two for each register of the
+cones, whose data and scan inputs may each need a hold buffer at FF as
+release 1.0's crossing registers did, and one for every ten cone cells, for
+slew and setup repair on the changed nets. Cells added must therefore stay at
+or below 435. Cells moved are bounded by the frozen table's exceptions, the
+removed cells of the changed cones and the new registers, since every other
+cell is locked during placement.
 
 Memories
 --------
