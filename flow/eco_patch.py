@@ -886,9 +886,29 @@ def main():
         say(f"  scan: {sibling} -> {' -> '.join(order)}")
 
     # SWEEP
-    # Gates whose outputs no longer reach anything go, and then those that fed only them.
+    # Gates whose outputs no longer reach anything go, and then those that fed only them. A
+    # release gate whose output net an added cell now drives goes too, whatever still reads it.
     removed = set(removed_registers)
     work = set()
+    taken_over = set()
+    for cell_name in added_cells:
+        master, pins = new.instances[cell_name]
+        for pin in library[master].outputs:
+            if pin not in pins:
+                continue
+            source = old.driver.get(mapping[pins[pin]][1])
+            if source is None or source[0] == "port" or source[0] not in old.instances:
+                continue
+            if not library[old.instances[source[0]][0]].sequential:
+                taken_over.add(source[0])
+    for name in sorted(taken_over):
+        say(f"  replaced gate {name}")
+        master, pins = old.instances[name]
+        removed.add(name)
+        for pin, input_net in pins.items():
+            if pin in library[master].inputs and (name, pin) in readers.get(input_net, []):
+                readers[input_net].remove((name, pin))
+                work.add(input_net)
     for name in removed_registers:
         for pin, net in old.instances[name][1].items():
             if net in readers and (name, pin) in readers[net]:
