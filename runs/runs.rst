@@ -72,6 +72,8 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 60    ECO aims 3 ps                6d7bee0              +3.5      0           +8.8      0         0      169,040     26,829
 61    whole sign-off on run 60     6d7bee0              +4.1      0           +8.0      n/a       0      164,586     26,699
 62    release sign-off, clean      6d7bee0              +4.1      0           +8.0      n/a       0      164,586     26,699
+63    bench, gatesim, coverage,    6d7bee0              n/a       n/a         n/a       n/a       n/a    n/a         n/a
+      mutants on new bench
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
