@@ -136,3 +136,43 @@ eco1_scan_shift: eco1_final
 	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(ECO1_BUILD)/final/final.v --out $(ECO1_BUILD)/checks/scan_shift
 
 eco1_all: eco1_views eco1_figures eco1_picture eco1_equiv eco1_scan_shift
+
+# OWN CHECKS ON THE ECO
+# The release's checks on the ECO's RTL, netlists and layout: four states from X, the SLVT share,
+# the floorplan's chains, pins and layers, the hold buffers by class and the clock arrival at the
+# port registers and SRAMs.
+ECO1_CHECKS := $(ECO1_BUILD)/checks
+.PHONY: eco1_four_state eco1_slvt_share eco1_floorplan_check eco1_hold_buffers eco1_clock_check eco1_checks
+
+eco1_four_state: eco1_src eco1_synth eco1_final
+	@status=0; \
+	$(PIN) tools/four_state_sim --threads $(THREADS) --out $(ECO1_CHECKS)/four_state_rtl \
+	    --swap rtl/ahb_registers.sv=$(ECO1_SRC)/rtl/ahb_registers.sv || status=1; \
+	$(PIN) tools/four_state_sim --threads $(THREADS) --netlist $(ECO1_NETLIST) --out $(ECO1_CHECKS)/four_state_synth || status=1; \
+	$(PIN) tools/four_state_sim --threads $(THREADS) --netlist $(ECO1_BUILD)/final/final.v \
+	    --out $(ECO1_CHECKS)/four_state_final || status=1; \
+	exit $$status
+
+eco1_slvt_share: eco1_synth eco1_final
+	@status=0; \
+	checks/slvt_share $(ECO1_NETLIST) || status=1; \
+	checks/slvt_share $(ECO1_BUILD)/final.def || status=1; \
+	exit $$status
+
+eco1_floorplan_check: eco1_final
+	checks/floorplan_check --settings $(SETTINGS) --start build/$(TOP)/scan_swap/scan_swap.def --placed $(ECO1_BUILD)/final.def
+
+# Every hold buffer added after detailed routing, the release's ECO and ECO 1 together.
+eco1_hold_buffers: eco1_final
+	@mkdir -p $(ECO1_CHECKS)
+	DB=$(ECO1_BUILD)/final/final.odb BEFORE_DEF=build/$(TOP)/detailed_route/detailed_route.def \
+	    SPEF=$(ECO1_BUILD)/final/final.spef SDC=$(FUNC_SDC) REPORT=$(ECO1_CHECKS)/hold_buffers.txt \
+	    $(call layout_cmd,checks/hold_buffers.tcl); status=$$?; cat $(ECO1_CHECKS)/hold_buffers.txt; exit $$status
+
+eco1_clock_check: eco1_final
+	@mkdir -p $(ECO1_CHECKS)
+	$(call clock_check_cmd,$(ECO1_BUILD)/final/final.odb,slow,$(ECO1_CHECKS)/clock_skew_slow.txt); slow=$$?; \
+	    $(call clock_check_cmd,$(ECO1_BUILD)/final/final.odb,fast,$(ECO1_CHECKS)/clock_skew_fast.txt); fast=$$?; \
+	    cat $(ECO1_CHECKS)/clock_skew_slow.txt $(ECO1_CHECKS)/clock_skew_fast.txt; test $$slow -eq 0 -a $$fast -eq 0
+
+eco1_checks: eco1_scan_shift eco1_four_state eco1_slvt_share eco1_floorplan_check eco1_hold_buffers eco1_clock_check

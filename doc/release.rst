@@ -74,23 +74,30 @@ Known limits
 Listed weaknesses
 -----------------
 
-- Three mutants of the sign-off draw survive (29 of 30 and 18 of 20 caught).
-  Two are proved equivalent at the ports (survivors 28 and 107; 107 under the
-  store's one-request-per-half rule, which the bench checks but no proof
-  covers). Survivor 104 differs only in the first cycle of a core reset and
-  has no proof.
+- Three mutants of the sign-off draw survive (29 of 30 and 18 of 20 caught,
+  also in run 63 with the bench's new phases). Two are proved equivalent at
+  the ports (survivors 28 and 107; 107 under the store's
+  one-request-per-half rule, which the bench checks but no proof covers).
+  Survivor 104 differs only in the first cycle of a core reset. The bench's
+  one-cycle core reset, timed onto the band search where it acts, shows no
+  port difference, and it has no proof.
 - The interface checkers and the range assertions run on the RTL only, not at
   gate level, because the sign-off command refuses checkers bound inside the
   design.
-- No bench run has the next CTU's offset pass waiting behind a stalled
-  deblocking or entropy port, and none has an event and a clear of the same
-  status bit in one cycle; the interface states both outcomes from the RTL.
-- A one-cycle core reset, legal by the specification, is not run by the
-  bench.
+- The bench's sweeps of an event against a clear rest on the fixed phase of
+  the two clocks, and an event lost to a clear in its landing cycle is seen
+  only by the bound ``sticky_status`` assertion.
+- Found after the release by the review of ECO 1 (design review, E1-6 and
+  E1-7): a core reset or an hresetn pulse of one cycle can let the core
+  capture the configuration hold in the cycle in which the AHB side loads
+  it, so a LAMBDA or PICTURE_SIZE word could mix old and new bits until the
+  next transfer. Resets of several cycles at both clocks are not affected.
+  ECO 1 fixes it.
 - The interface note lists RTL behaviour a user may not expect: stale status
   for up to 24 core cycles after rst_n, hresetn alone changing the running
   core's configuration from the next CTU, a clear that can lose an event in
-  flight, and configuration writes that land in separate transfers.
+  flight, and configuration writes that land in separate transfers. ECO 1
+  removes the first and the third.
 - The ECO's hold buffers (656 in run 60, after 1,528 at the tree stage) keep
   10 ps of hold margin for flat chip timing.
 
