@@ -176,3 +176,9 @@ eco1_clock_check: eco1_final
 	    cat $(ECO1_CHECKS)/clock_skew_slow.txt $(ECO1_CHECKS)/clock_skew_fast.txt; test $$slow -eq 0 -a $$fast -eq 0
 
 eco1_checks: eco1_scan_shift eco1_four_state eco1_slvt_share eco1_floorplan_check eco1_hold_buffers eco1_clock_check
+
+# The frozen table's exceptions, written from the build; with CHECK=1 only compared.
+.PHONY: eco1_except
+eco1_except: eco1_figures
+	python3 flow/eco_except.py --removed $(ECO1_BUILD)/figures/removed.txt --report $(ECO1_BUILD)/patch/report.txt \
+	    --config signoff/intra_sao_eco1.toml $(if $(CHECK),--check)

@@ -11,7 +11,7 @@ import argparse
 import pathlib
 import sys
 
-STAGES = ["final", "eco", "detailed_route", "global_route", "cts"]
+STAGES = ["final", "eco1", "eco", "detailed_route", "global_route", "cts"]
 BARS = [
     ("setup_slack", ["setup_wns_slow", "setup_wns_fast"], lambda value: value >= 0, "ps"),
     ("hold_slack", ["hold_wns_slow", "hold_wns_fast"], lambda value: value >= 0, "ps"),
@@ -94,7 +94,9 @@ def main():
             figures.update(read_summary(build / stage / "summary.txt"))
     if "overflow_places" in figures:
         figures.setdefault("overflow", figures["overflow_places"])
-    routed = found in ("final", "eco", "detailed_route")
+    routed = found in ("final", "eco1", "eco", "detailed_route")
+    # An ECO routes incrementally on a detailed-routed database, and only the router's markers judge it.
+    incremental = (build / "eco1" / "summary.txt").exists() and not (build / "global_route" / "summary.txt").exists()
     layout = build / found / f"{found}.def"
     if routed and layout.exists():
         figures["unplaced_instances"], figures["unrouted_nets"] = map(float, layout_counts(layout))
@@ -105,6 +107,9 @@ def main():
     for bar, keys, good, unit in BARS:
         if bar in ROUTED_ONLY and not routed:
             print(f"N/A  {bar}: the stage {found} is not routed")
+            continue
+        if bar == "overflow" and incremental:
+            print(f"N/A  {bar}: the ECO's incremental global route gives no overflow figure; router_drc judges its routes")
             continue
         values = [figures.get(key) for key in keys]
         if any(not isinstance(value, float) for value in values):

@@ -78,16 +78,22 @@ reason = "the eight far_enable copies always hold one value, and synthesis sprea
 [frozen]
 start = "build/intra_sao/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The list is written by flow/eco_except.py (make eco1_except) from the build's figures.
 except = [
+    "_173250_",
+    "_173251_",
     "_173258_",
     "_173259_",
     "_173269_",
     "_173271_",
-    "_173302_",
+    "_173326_",
     "_174197_",
     "_174198_",
     "_174199_",
     "_174200_",
+    "_197485_",
+    "_197486_",
+    "_197754_",
     "_197755_",
     "_197767_",
     "_218253_",
@@ -97,6 +103,7 @@ except = [
     "_231024_",
     "_231050_",
     "_231100_",
+    "_231209_",
     "_231210_",
     "_231211_",
     "_239803_",
@@ -109,8 +116,11 @@ except = [
     "_239813_",
     "_239853_",
     "_239854_",
+    "rebuffer11635",
+    "rebuffer11637",
     "rebuffer14467",
     "rebuffer14469",
+    "rebuffer33058",
     "rebuffer33513",
     "rebuffer33514",
     "rebuffer33516",
@@ -129,21 +139,24 @@ except = [
     "remap40217",
     "u_ahb_registers.clear_pending[0]$_SDFF_PP0_",
     "u_ahb_registers.clear_pending[1]$_SDFF_PP0_",
+    "u_ahb_registers.config_request$_SDFFE_PP0P_",
     "u_ahb_registers.framing_copy$_DFF_P_",
     "u_ahb_registers.hold_clear[0]$_SDFFE_PP0P_",
     "u_ahb_registers.hold_clear[1]$_SDFFE_PP0P_",
+    "u_ahb_registers.status_ack$_SDFFE_PP0P_",
     "u_ahb_registers.tag_error_copy$_DFF_P_",
+    "u_ahb_registers.config_request$_DFFE_PP_",
     "u_ahb_registers.framing_sticky$_SDFF_PP0_",
-    "u_ahb_registers.reset_ack$_SDFF_PP0_",
-    "u_ahb_registers.reset_pending$_SDFF_PP0_",
+    "u_ahb_registers.reset_ack$_DFF_P_",
     "u_ahb_registers.reset_request$_DFFE_PP_",
+    "u_ahb_registers.status_ack$_DFFE_PP_",
     "u_ahb_registers.tag_error_sticky$_SDFF_PP0_",
     "u_ahb_registers.u_reset_ack_sync.stage_0$_DFF_P_",
     "u_ahb_registers.u_reset_ack_sync.stage_1$_DFF_P_",
     "u_ahb_registers.u_reset_request_sync.stage_0$_DFF_P_",
     "u_ahb_registers.u_reset_request_sync.stage_1$_DFF_P_",
 ]
-reason = "the cells of the status path's changed cones that the ECO removes (the sticky-bit clears, the old status copies and their gates) and the nine flops it adds, which join the hclk and clk trees at existing leaves"
+reason = "the cells of the changed cones that the ECO removes (the sticky-bit clears, the old status copies, the configuration request and status acknowledge whose resets change, and their gates) and the ten registers it adds, which join the hclk and clk trees at existing leaves"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -157,3 +170,20 @@ built = "build/intra_sao_eco1/views/intra_sao_*.lib"
 [[rebuilt]]
 committed = "views/eco1/intra_sao_*.sdc"
 built = "build/intra_sao_eco1/views/intra_sao_*.sdc"
+
+# GOALS OF THE ECO
+# Intra_sao specification, ECO 1: Size of the ECO. The 377 cells of the synthesised patch cones
+# and 58 for repair and hold buffers.
+[[goal]]
+figure = "cells_added"
+max = 435
+
+# Every other cell is locked while the ECO places, so only the listed exceptions may move.
+[[goal]]
+figure = "cells_moved"
+max = 75
+
+# Recorded without a bound: the trial ECO rerouted 232 nets (run 64) and the reviewed patch 250
+# (run 65), and how far the router spreads into neighbouring wires is not derived.
+[[goal]]
+figure = "nets_rerouted"
