@@ -390,3 +390,26 @@ Not delivered
 * Dynamic IR drop, electromigration at the chip's currents, and crosstalk.
 * Gate-level runs of the range and interface assertions, which bind to RTL
   modules that the flat netlist no longer has.
+
+Changes with ECO 1
+------------------
+
+ECO 1 (intra_sao specification, ECO 1: the status path) is built on release
+1.0's routed database and will be handed off as release 1.1 once its whole
+sign-off has passed; until then release 1.0 is the signed-off block. For the
+integrator it changes:
+
+* Nothing at the pins. The abstract of the ECO's build equals release 1.0's
+  byte for byte, and its views stand in views/eco1/.
+* At power-up rst_n must stay low for at least 24 core cycles while hclk
+  runs (step 3 above with hclk already running meets it).
+* After a core reset, STATUS, CTU_COUNT and BAD_TAG read their reset values
+  from 6 hclk cycles after rst_n falls until the first status transfer after
+  the reset lands, at most 43 core cycles after the core reset ends. A set
+  CONFIG_LANDED therefore always comes from after the reset, and step 4 needs
+  no extra wait.
+* The sticky STATUS bits are kept on the AHB side. A write of 1 clears a bit
+  at the end of its data phase, and no later event is lost to it. hresetn
+  clears the sticky bits.
+* A core reset or an hresetn pulse of one cycle no longer lets the core take
+  a configuration word in the cycle in which the AHB side loads it.
