@@ -646,6 +646,9 @@ def main():
         if depth > 4 or new_source is None or old_source is None or old_source[0] == "port":
             return False
         gate, old_gate = new_source[0], old_source[0]
+        # A net that already has a new gate keeps it, or its old gate would drive it as well.
+        if mapping.get(net, ("old",))[0] == "new":
+            return False
         if new.is_boundary(gate) or old.is_boundary(old_gate) or old_gate in claimed:
             return False
         master, pins = new.instances[gate]
