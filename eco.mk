@@ -7,16 +7,17 @@ ECO1_DESIGN := $(ECO1_BUILD)/design.json
 ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 ECO1_NETLIST := $(ECO1_BUILD)/synth.v
 RELEASE_DB := build/$(TOP)/final/final.odb
+RELEASE_SYNTH := build/$(TOP)/synth.v
 RELEASE_NETLIST := build/$(TOP)/final/final.v
 RELEASE_DEF := build/$(TOP)/final.def
 
-.PHONY: eco1_src eco1_synth eco1_patch eco1 eco1_final eco1_gds eco1_views eco1_committed_views \
-	eco1_figures eco1_picture eco1_equiv eco1_all eco1_patch_bad eco1_scan_shift
+.PHONY: eco1_src eco1_synth eco1_patch eco1_synth_patched eco1 eco1_final eco1_gds eco1_views eco1_committed_views \
+	eco1_figures eco1_picture eco1_equiv eco1_synth_patched_equiv eco1_all eco1_patch_bad eco1_scan_shift
 
 # The stages take the ECO's folder as their build; private keeps it from the release's stages
 # that they depend on.
-eco1_src eco1_synth eco1_patch eco1_patch_bad eco1 eco1_final eco1_gds eco1_views eco1_figures eco1_picture \
-eco1_equiv: private BUILD := $(ECO1_BUILD)
+eco1_src eco1_synth eco1_patch eco1_synth_patched eco1_patch_bad eco1 eco1_final eco1_gds eco1_views eco1_figures \
+eco1_picture eco1_equiv eco1_synth_patched_equiv: private BUILD := $(ECO1_BUILD)
 
 # PATCHED SOURCES
 eco1_src:
@@ -43,6 +44,22 @@ eco1_patch: eco1_synth final
 	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' \
 	        --inserted '$(call settings_list,$$scan_out_port)*' --sync-first-stage '$(call settings_list,$$scan_sync_first_stage)' \
 	        --patch $(ECO1_PATCH) --report $(ECO1_BUILD)/patch/report.txt --cones $(ECO1_BUILD)/patch_cones.txt)
+
+# SYNTHESIZED PATCH
+# The same patch computed against the release's synthesized netlist and spliced into it, without
+# scan or placement. Sign-off compares the ECO's layout with this netlist rather than with
+# eco1_synth's, which restructures logic outside the patch that the layout keeps from the release.
+ECO1_SYNTH_PATCH := $(ECO1_BUILD)/synth_patch/patch.tcl
+ECO1_SYNTH_PATCHED := $(ECO1_BUILD)/synth_patched.v
+eco1_synth_patched: eco1_synth synth
+	$(call stage,synth_patch,$(ECO1_NETLIST) $(RELEASE_SYNTH) $(SETTINGS) flow/eco_patch.py flow/eco_synth_patch.tcl tools/tools.mk,\
+	    python3 flow/eco_patch.py --new $(ECO1_NETLIST) --old $(RELEASE_SYNTH) --synthesized \
+	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' \
+	        --inserted '$(call settings_list,$$scan_out_port)*' --sync-first-stage '$(call settings_list,$$scan_sync_first_stage)' \
+	        --patch $(ECO1_SYNTH_PATCH) --report $(ECO1_BUILD)/synth_patch/report.txt \
+	        --cones $(ECO1_BUILD)/synth_patch/patch_cones.txt && \
+	    NETLIST=$(RELEASE_SYNTH) TOP=$(TOP) PATCH=$(ECO1_SYNTH_PATCH) VERILOG=$(ECO1_SYNTH_PATCHED) \
+	        $(call layout_cmd,flow/eco_synth_patch.tcl))
 
 # LAYOUT
 # The patch on the release's routed database, placed and routed with the release's cells
@@ -130,9 +147,16 @@ eco1_equiv: private RTL_INCLUDES := $(ECO1_SRC)/rtl
 eco1_equiv: eco1_final eco1_synth
 	$(equiv_cmd) check eco1 $(BUILD)/final/final.v $(BUILD)/synth/stages
 
+# The netlist that sign-off takes as the synthesized patched RTL, against that RTL.
+eco1_synth_patched_equiv: private EQUIV := $(ECO1_BUILD)/equiv
+eco1_synth_patched_equiv: private RTL_FILES := $(ECO1_RTL_FILES)
+eco1_synth_patched_equiv: private RTL_INCLUDES := $(ECO1_SRC)/rtl
+eco1_synth_patched_equiv: eco1_synth_patched
+	$(equiv_cmd) check eco1_synth_patched $(ECO1_SYNTH_PATCHED) $(BUILD)/synth/stages
+
 # SCAN
 # A pattern through all 30 chains of the ECO's routed netlist, with the kit's cell models.
 eco1_scan_shift: eco1_final
 	$(PIN) tools/scan_shift_sim --threads $(THREADS) $(ECO1_BUILD)/final/final.v --out $(ECO1_BUILD)/checks/scan_shift
 
-eco1_all: eco1_views eco1_figures eco1_picture eco1_equiv eco1_scan_shift
+eco1_all: eco1_views eco1_figures eco1_picture eco1_equiv eco1_synth_patched_equiv eco1_scan_shift

@@ -433,6 +433,8 @@ def main():
     parser.add_argument("--unit", required=True, help="instance prefix of the changed unit")
     parser.add_argument("--ports", nargs="*", default=[], help="output ports the change may reach")
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that the layout drives, such as scan outputs")
+    parser.add_argument("--synthesized", action="store_true",
+                        help="the old netlist is synthesized: no scan chains, and outputs driven by their logic")
     parser.add_argument("--sync-first-stage", default="*sync*.stage_0*")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--patch", required=True, help="Tcl lists of the patch to write")
@@ -696,8 +698,13 @@ def main():
         cone_count(net, cone_cells)
         instance, pin = ("port", point[5:]) if point.startswith("port:") else point.split("/")
         if instance == "port":
-            instance = old.driver[old.output_nets[pin]][0]
+            port_net = old.output_nets[pin]
+            instance = old.driver[port_net][0]
             pin = "A"
+            if args.synthesized and not is_buffer(old, instance) and not is_inverter(old, instance):
+                if reuse(net, port_net):
+                    continue
+                raise SystemExit(f"eco_patch: the gate that drives output {point[5:]} can't take the new function")
             if is_inverter(old, instance):
                 complements = sorted(new_by_value.get(new_values[net] ^ MASK, []))
                 if complements:
@@ -811,7 +818,7 @@ def main():
         while layer and chosen is None:
             following = sorted({other for member in layer for other in neighbours[member]} - seen)
             candidates = [other for other in following if other in old.instances and other not in removed_registers
-                          and clock_of(new, other) == clock and clean_hop(other)]
+                          and clock_of(new, other) == clock and (args.synthesized or clean_hop(other))]
             if candidates:
                 chosen = candidates[0]
             seen.update(following)
@@ -833,7 +840,8 @@ def main():
         connect(name, "D", mapping[pins["D"]][1])
         connect(name, "QN", mapping[pins["QN"]][1] if pins["QN"] in mapping else new_net_name(pins["QN"]))
         connect(name, "CLK", sibling["CLK"])
-        connect(name, "SE", sibling["SE"])
+        if not args.synthesized:
+            connect(name, "SE", sibling["SE"])
 
     for instance, pin, net in rewires:
         connect(instance, pin, net)
@@ -847,8 +855,8 @@ def main():
 
     # SCAN CHAINS
     # A removed register leaves its chain: what read its output on the chain reads its scan input.
-    # Hops that can't be cut stop the patch.
-    for name in removed_registers:
+    # Hops that can't be cut stop the patch. A synthesized netlist has no chains.
+    for name in removed_registers if not args.synthesized else []:
         source = current(name, "SI")
         for reader, pin in chain_hop(current(name, "QN")):
             connect(reader, pin, source)
@@ -861,7 +869,7 @@ def main():
     runs = defaultdict(list)
     for name in new_registers:
         runs[siblings[name]].append(name)
-    for sibling, members in sorted(runs.items()):
+    for sibling, members in sorted(runs.items()) if not args.synthesized else []:
         order = []
         pending = sorted(members)
         while pending:
