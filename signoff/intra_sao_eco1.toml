@@ -3,7 +3,8 @@ design = "build/intra_sao_eco1/design.json"
 patience = 3
 
 [files]
-synth = "build/intra_sao_eco1/synth.v"
+# The release's synthesized netlist with the ECO's patch, since the layout keeps the release's logic outside it
+synth = "build/intra_sao_eco1/synth_patched.v"
 def = "build/intra_sao_eco1/final.def"
 gds = "build/intra_sao_eco1/final.gds"
 
