@@ -74,6 +74,9 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
 62    release sign-off, clean      6d7bee0              +4.1      0           +8.0      n/a       0      164,586     26,699
 63    bench, gatesim, coverage,    6d7bee0              n/a       n/a         n/a       n/a       n/a    n/a         n/a
       mutants on new bench
+64    ECO 1, first patch           ECO 1 (5ce7f8c)      +3.8      0           +8.8      n/a       0      169,050     26,831
+65    ECO 1, reviewed patch        ECO 1 (b1a97a1)      +3.8      0           +8.8      n/a       0      n/a [3]     n/a
+66    ECO 1, patch script fixed    ECO 1 (b1a97a1)      +3.8      0           +8.8      n/a       0      169,042     26,829
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -134,3 +137,10 @@ run 48's. Run 61 is the whole sign-off run by make signoff on a clean clone.
 Run 62 is the release run, make signoff with --release on a clean clone of
 commit 8cc6c60 on a new machine, in the record "Release 1.0: clean-checkout
 sign-off". It rebuilt run 60's layout and repeated run 61's figures.
+
+Runs 64 to 66 are ECO 1 on release 1.0's routed database, in the record
+"ECO 1: the status path". Their RTL is release 1.0's with eco/rtl.patch of
+the named commit.
+
+[3] Run 65's stage summary was overwritten by run 66 before its cell count
+was read.
