@@ -118,3 +118,15 @@ The figures equal those of run 61 that runs/signoff.csv holds: setup at SS
 217.9 mW, 164,586 cells placed on 85,549 um2 of die. The own checks all
 passed and refused their bad inputs. The lines of every check and the figures
 are in the record "Release 1.0: clean-checkout sign-off".
+
+Release 1.1 in preparation
+--------------------------
+
+Release 1.1 will be ECO 1 (intra_sao specification, ECO 1: the status path),
+built by make on release 1.0's routed database with its own sign-off
+configuration, signoff/intra_sao_eco1.toml. Its layout (run 66) adds 67
+cells and removes 65, moves none, and keeps release 1.0's pins and abstract.
+The sign-off command's checks run on it so far are in the record "ECO 1: the
+status path". Its whole sign-off, the recorded run and the clean-clone
+release run of both levels have not been made, so no 1.1 view is handed off
+yet and release 1.0's views above are unchanged.
