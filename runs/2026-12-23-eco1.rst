@@ -120,6 +120,22 @@ equiv,rtl -j 4``::
     PASS  rtl          7 of 7 items passed, 2350 s
             note: not a full proof: 591 of 108174 compare points rest on 20000 random cycles (u_reference_builder.u_angular_predictor.pred_data[100], ... and 588 more)
 
+Run 66, ``--only frozen,goals,equiv,slack,electrical,gatesim,structure,crossings -j 6``
+on the build that the views, the picture and the figures above come from,
+as far as it had gone when this record was written::
+
+    PASS  structure    7 of 7 items passed, 224 s
+    PASS  crossings    7 of 7 items passed, 614 s
+    PASS  equiv        6 of 6 items passed, 673 s
+    PASS  frozen       7 of 7 items passed, 862 s
+    PASS  gatesim      24 of 24 items passed, 1585 s
+
+CI on a clean clone of commit b21920e ran the ECO stage at full size with
+the flow's bars (setup +3.8 ps, hold +8.8 ps, 0 router markers, overflow not
+applicable to an incremental route), the equivalence of its routed netlist
+with the patched RTL (exit 0, 88 s), its scan shift, and the sign-off
+command's lock, design and patched bench (all passed).
+
 Own checks
 ----------
 
@@ -143,9 +159,8 @@ Not done
   run on a clean clone (``make signoff`` building both levels) have not been
   made, so release 1.1 is not declared and its views' checksums are not in
   the release notes.
-- Run 66's sign-off run of frozen, goals, equiv, slack, electrical, gatesim,
-  structure and crossings was started but had not ended when this record
-  was written.
+- Run 66's slack, electrical and goals checks had not ended when this
+  record was written (see below for those that had).
 - make signoff does not yet build the ECO nor run its own checks.
 - Survivor 104 of the draw (105 in the ECO's) is neither killed nor proved.
 - The ``sticky_status`` assertion on the AHB side was never seen to fail: no
