@@ -122,13 +122,26 @@ equiv,rtl -j 4``::
 
 Run 66, ``--only frozen,goals,equiv,slack,electrical,gatesim,structure,crossings -j 6``
 on the build that the views, the picture and the figures above come from,
-as far as it had gone when this record was written::
+::
 
     PASS  structure    7 of 7 items passed, 224 s
     PASS  crossings    7 of 7 items passed, 614 s
     PASS  equiv        6 of 6 items passed, 673 s
     PASS  frozen       7 of 7 items passed, 862 s
     PASS  gatesim      24 of 24 items passed, 1585 s
+    FAIL  electrical   12 of 13 items passed, 2138 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: hresetn
+    PASS  slack        36 of 36 items passed, 2145 s
+    ERROR goals        2 of 4 items passed, 0 s
+    figures: period_ns=0.68 setup_slack_ns=0.004717 hold_slack_ns=0.007968
+
+Setup at SS is met by 4.7 ps and hold at FF by 8.0 ps at sign-off, against
+4.1 and 8.0 for release 1.0 (run 62). The goals errors are figures that the
+groups left out measure (the bench's cycles, the die area). The electrical
+failure is a miss of the ECO: some patch gate reads the hresetn port net
+directly, where release 1.0 reads it only through its input buffer. The
+patch script maps a port boundary to the port's buffer, so the cause is
+still to be found; the fix goes into the next ECO build.
 
 CI on a clean clone of commit b21920e ran the ECO stage at full size with
 the flow's bars (setup +3.8 ps, hold +8.8 ps, 0 router markers, overflow not
@@ -159,8 +172,8 @@ Not done
   run on a clean clone (``make signoff`` building both levels) have not been
   made, so release 1.1 is not declared and its views' checksums are not in
   the release notes.
-- Run 66's slack, electrical and goals checks had not ended when this
-  record was written (see below for those that had).
+- hresetn reaches patch logic without its input buffer (run 66,
+  electrical, port_buffers): a listed miss of the ECO, not yet fixed.
 - make signoff does not yet build the ECO nor run its own checks.
 - Survivor 104 of the draw (105 in the ECO's) is neither killed nor proved.
 - The ``sticky_status`` assertion on the AHB side was never seen to fail: no
