@@ -40,12 +40,16 @@ eco1_synth: eco1_src
 ECO1_PATCH := $(ECO1_BUILD)/patch/patch.tcl
 # hresetn reaches the AHB slave's registers through this synchroniser in the patched RTL.
 ECO1_SYNCHRONISED := 'hresetn=u_ahb_registers.u_hresetn_sync.stage_1*'
+# The transfers that the AHB slave decodes, for the patch's care vectors: mostly selected, ready,
+# NONSEQ or SEQ word transfers to each of the eight registers, with some idle and illegal ones.
+ECO1_PORT_VALUES := ahb_hsel=1,1,1,0 ahb_hready=1,1,1,0 ahb_htrans=2,2,3,0 ahb_hsize=2,2,2,1 \
+	ahb_haddr=0x000,0x004,0x008,0x00c,0x010,0x014,0x018,0x01c,0x002,0x020
 eco1_patch: eco1_synth final
 	$(call stage,patch,$(ECO1_NETLIST) $(RELEASE_NETLIST) $(SETTINGS) flow/eco_patch.py,\
 	    python3 flow/eco_patch.py --new $(ECO1_NETLIST) --old $(RELEASE_NETLIST) \
-	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' \
+	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' ahb_hreadyout \
 	        --inserted '$(call settings_list,$$scan_out_port)*' --sync-first-stage '$(call settings_list,$$scan_sync_first_stage)' \
-	        --synchronised $(ECO1_SYNCHRONISED) --patch $(ECO1_PATCH) --report $(ECO1_BUILD)/patch/report.txt --cones $(ECO1_BUILD)/patch_cones.txt)
+	        --synchronised $(ECO1_SYNCHRONISED) --port-values $(ECO1_PORT_VALUES) --patch $(ECO1_PATCH) --report $(ECO1_BUILD)/patch/report.txt --cones $(ECO1_BUILD)/patch_cones.txt)
 
 # SYNTHESIZED PATCH
 # The same patch computed against the release's synthesized netlist and spliced into it, without
@@ -56,9 +60,9 @@ ECO1_SYNTH_PATCHED := $(ECO1_BUILD)/synth_patched.v
 eco1_synth_patched: eco1_synth synth
 	$(call stage,synth_patch,$(ECO1_NETLIST) $(RELEASE_SYNTH) $(SETTINGS) flow/eco_patch.py flow/eco_synth_patch.tcl tools/tools.mk,\
 	    python3 flow/eco_patch.py --new $(ECO1_NETLIST) --old $(RELEASE_SYNTH) --synthesized \
-	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' \
+	        --liberty $(call settings_list,$$slow_libs $$sram_libs) --unit u_ahb_registers --ports 'ahb_hrdata*' ahb_hreadyout \
 	        --inserted '$(call settings_list,$$scan_out_port)*' --sync-first-stage '$(call settings_list,$$scan_sync_first_stage)' \
-	        --synchronised $(ECO1_SYNCHRONISED) --patch $(ECO1_SYNTH_PATCH) --report $(ECO1_BUILD)/synth_patch/report.txt \
+	        --synchronised $(ECO1_SYNCHRONISED) --port-values $(ECO1_PORT_VALUES) --patch $(ECO1_SYNTH_PATCH) --report $(ECO1_BUILD)/synth_patch/report.txt \
 	        --cones $(ECO1_BUILD)/synth_patch/patch_cones.txt && \
 	    NETLIST=$(RELEASE_SYNTH) TOP=$(TOP) PATCH=$(ECO1_SYNTH_PATCH) VERILOG=$(ECO1_SYNTH_PATCHED) \
 	        $(call layout_cmd,flow/eco_synth_patch.tcl))

@@ -10,12 +10,18 @@ from pathlib import Path
 
 # SIGNATURES
 # Every boundary signal (input port, register, clock gate or macro output) gets the same random
-# vectors in both netlists, named by the port or the instance and pin. A third of the bits are
-# uniform, a third set with a chance of 1/8 and a third of 7/8, so that wide AND and OR terms are
-# seen both ways.
+# vectors in both netlists, named by the port or the instance and pin. Of the first three words
+# the bits of one are uniform, of one set with a chance of 1/8 and of one 7/8, so that wide AND
+# and OR terms are seen both ways. A fourth class, of CARE vectors, gives the input ports named by
+# --port-values values drawn from their lists (the transfers that the changed unit decodes), and
+# every other boundary signal uniform bits. Without it a decoded transfer, such as a legal write to
+# one register, comes up too seldom in the first three for two functions that differ only there
+# to get different vectors. Equal vectors are no proof: the equivalence check judges the result.
 WORD = 2048
-MASK = (1 << 3 * WORD) - 1
+CARE = 16 * WORD
+MASK = (1 << 3 * WORD + CARE) - 1
 SCAN_PINS = {"SI", "SE"}
+PORT_VALUES = {}                       # boundary name of an input bit: its CARE vectors
 
 
 def boundary_vector(name):
@@ -23,7 +29,35 @@ def boundary_vector(name):
     uniform = draw(WORD)
     sparse = draw(WORD) & draw(WORD) & draw(WORD)
     dense = draw(WORD) | draw(WORD) | draw(WORD)
-    return uniform | sparse << WORD | dense << 2 * WORD
+    care = PORT_VALUES[name] if name in PORT_VALUES else draw(CARE)
+    return uniform | sparse << WORD | dense << 2 * WORD | care << 3 * WORD
+
+
+# The CARE vectors of the bits of each port that --port-values names: each vector takes one value
+# of the port's list, drawn alike in both netlists.
+def care_vectors(items, inputs):
+    for item in items:
+        port, _, text = item.partition("=")
+        try:
+            values = [int(value, 0) for value in text.split(",")]
+        except ValueError:
+            values = []
+        bits = {}
+        for name in inputs:
+            if name == port:
+                bits[name] = 0
+            elif name.startswith(port + "[") and name.endswith("]"):
+                bits[name] = int(name[len(port) + 1:-1])
+        if not values or not bits:
+            raise SystemExit(f"eco_patch: --port-values {item} names no input port or no values")
+        draw = random.Random(f"values:{port}")
+        chosen = [draw.choice(values) for _ in range(CARE)]
+        for name, bit in bits.items():
+            word = 0
+            for vector, value in enumerate(chosen):
+                if value >> bit & 1:
+                    word |= 1 << vector
+            PORT_VALUES[f"port:{name}"] = word
 
 
 # LIBERTY
@@ -443,6 +477,8 @@ def main():
     parser.add_argument("--unit", required=True, help="instance prefix of the changed unit")
     parser.add_argument("--ports", nargs="*", default=[], help="output ports the change may reach")
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that the layout drives, such as scan outputs")
+    parser.add_argument("--port-values", nargs="*", default=[], metavar="PORT=V,V,...",
+                        help="values that an input port takes in the CARE vectors")
     parser.add_argument("--synthesized", action="store_true",
                         help="the old netlist is synthesized: no scan chains, and outputs driven by their logic")
     parser.add_argument("--sync-first-stage", default="*sync*.stage_0*")
@@ -457,6 +493,7 @@ def main():
     library = read_liberty(args.liberty)
     new = Netlist(args.new, library)
     old = Netlist(args.old, library)
+    care_vectors(args.port_values, new.inputs)
     log = []
 
     def say(line):
