@@ -248,7 +248,8 @@ where a case hung on clock phase. The review showed five faults of the change
 (E1-1 to E1-5) and one of release 1.0 in the configuration crossing (E1-6).
 The assertion written for E1-6 then showed a seventh (E1-7), also present in
 release 1.0. Two more were found later by working the configuration crossing
-through both resets: E1-8 in the patch, and E1-9 in release 1.0 as well. The
+through both resets: E1-8 in the patch, and E1-9 in release 1.0 as well.
+E1-10 was found in release 1.1, in the synchroniser that mends E1-9. The
 RTL patch and the specification were fixed for all but E1-3, whose bound is
 now stated instead. The testbench phases below come with the ECO's bench
 patch, and the assertions are bound into the patched RTL as section Interface
@@ -382,12 +383,30 @@ rules describes.
      - high
      - hresetn passes a two-flop synchroniser in ``ahb_registers`` and the
        AHB reset is its output (intra_sao specification, ECO 1: AHB reset
-       synchroniser). The slave takes no address phase in the first two
-       hclk cycles after the release.
+       synchroniser).
      - Sign-off crossing check with hresetn declared asynchronous (scheme
        reset in the ECO's configuration), which fails on release 1.0's
        layout and passes on the ECO's. ``ahb_reset``: phase
-       ``ahb_release_edges`` for the new release timing.
+       ``ahb_first_cycles`` for the new release timing (E1-10).
+   * - E1-10
+     - Present in release 1.1. With E1-9's synchroniser the AHB reset ended
+       two hclk edges after hresetn's release and held the address-phase
+       registers, so a transfer that a master started in the first two hclk
+       cycles after the release ended with OKAY and had no effect: a write
+       was lost and a read returned 0. AHB-Lite lets a master start a
+       transfer in the first cycle after the release.
+     - high
+     - The slave takes address phases during the AHB reset, and a read or
+       write whose data phase meets a reset edge waits with
+       ``ahb_hreadyout`` low and ends after the reset (intra_sao
+       specification, ECO 1: AHB reset synchroniser). ``ahb_hreadyout`` is
+       now a gate of the slave's registers and the synchroniser's output,
+       with no path from a pin.
+     - ``ahb_reset``: phase ``ahb_first_cycles`` (24 rounds: hresetn low at
+       1 to 12 edges, a write and a read with their address phases at the
+       first and second edge after the release, each read back or checked
+       against a value the reset changed), which fails on release 1.1's
+       patch. Assertion ``ahb_reset``.
 
 Interface rules
 ---------------
@@ -504,13 +523,15 @@ copies. The release's copies of the slave do not apply to the patched one.
      - assertion
      - broken copy that it fails on
    * - hresetn alone: the AHB reset from the second or third edge after the
-       fall to the second after the release; no address phase taken in the
-       first two cycles after it, one in the third
-     - ``ahb_reset``, phase ``ahb_release_edges`` (a write and a read at the
-       first two edges after the release dropped, a read and a write at the
-       third taken)
+       fall to the second after the release; a read or write whose data
+       phase meets a reset edge waits and ends after the reset
+     - ``ahb_reset``, phase ``ahb_first_cycles`` (a write and a read at the
+       first two edges after the release, each done after one wait state or
+       none)
      - ``ahb_reset``
-     - hresetn used raw; HREADYOUT low in reset (``short``)
+     - hresetn used raw; HREADYOUT low in reset (``short``); HREADYOUT high
+       at a reset edge with a data phase under way; a waiting data phase
+       dropped at the reset's last edge
    * - rst_n inside a held hresetn: readies low and no CTU start until
        hresetn is released and a configuration has landed
      - ``ahb_reset``, phase ``core_reset_in_ahb_reset`` (36 rounds, N = 2 to

@@ -189,8 +189,11 @@ rst_n    core reset, active low, asserted and released at any time and synchroni
 hresetn  AHB reset, active low, asserted at any time and released synchronously to
          hclk, as AMBA systems do. Synchronised inside by two flops, so the AHB
          reset starts at the second or third hclk edge after the fall and ends
-         at the second edge after the release. No transfer may be addressed to
-         the block in the first two hclk cycles after the release
+         at the second edge after the release. A transfer may start in the
+         first cycle after the release, as AHB-Lite allows: one whose data
+         phase meets the reset's last edge gets one wait state. A pulse that
+         one hclk edge samples low resets the slave for one cycle, and one that
+         no edge samples does nothing; low at two edges, it is sure to act
 =======  ===========================================================================
 
 At power-up we expect both resets to be asserted together, with both clocks
@@ -425,7 +428,9 @@ integrator it changes:
   a configuration word in the cycle in which the AHB side loads it, and a
   core reset while hresetn is held keeps src_ready and mode_ready low until
   hresetn has been released and a configuration has landed.
-* hresetn passes a synchroniser (section Resets). The slave takes no address
-  phase in the first two hclk cycles after the release, where release 1.0
-  takes one in the first, and the first configuration after a core reset
-  lands within 46 core cycles of its end, against 24.
+* hresetn passes a synchroniser (section Resets). A transfer that starts in
+  the first or second hclk cycle after the release is done as in release
+  1.0, but one whose data phase meets the AHB reset's last edge takes one
+  wait state, and ahb_hreadyout is driven through gates from the slave's
+  registers (no path from a pin). The first configuration after a core
+  reset lands within 46 core cycles of its end, against 24.

@@ -104,7 +104,9 @@ at 1 in scan shift.
    ahb_hwdata      in   32    hclk    west                 1.0 ns  write data, in the data phase
    ahb_hready      in   1     hclk    west                 1.0 ns  bus ready, an address phase is taken when high
    ahb_hreadyout   out  1     hclk    west                 1.0 ns  slave ready, low in a PICTURE_SIZE write's wait
-                                                                   state and in the first ERROR cycle
+                                                                   state, in the first ERROR cycle and in a data
+                                                                   phase that meets the AHB reset (Resets at the
+                                                                   ports)
    ahb_hresp       out  1     hclk    west                 1.0 ns  1 for ERROR
    ahb_hrdata      out  32    hclk    west                 1.0 ns  read data
    ==============  ===  ====  ======  ===================  ======  ===============================================
@@ -257,10 +259,11 @@ the other side running.
    ======================  ===============================================  ================================================
    ports                   while hresetn is asserted                        after its release
    ======================  ===============================================  ================================================
-   ahb_hreadyout,          until the AHB reset starts, transfers run as     no address phase is taken in the first two
-   ahb_hresp, ahb_hrdata   before; then high, low and 0, no address phase   hclk cycles after release (a write is lost, a
-                           is taken, and a write whose data phase ends in   read returns 0 with OKAY); one in the third
-                           the reset is not done                            is taken
+   ahb_hreadyout,          until the AHB reset starts, transfers run as     a transfer may start in the first cycle; one
+   ahb_hresp, ahb_hrdata   before; then high, low and 0, and a transfer     whose data phase meets the AHB reset's last
+                           whose data phase meets the reset waits with      edge (two hclk edges after the release) waits
+                           ahb_hreadyout low and is not done                one cycle with ahb_hreadyout low, then ends
+                                                                            OKAY and is done
    registers               reset values; no configuration transfer runs,    the reset values reach the core within 24 core
                            and the core keeps its last configuration        cycles and apply from its next CTU start (the
                                                                             picture size from the next picture start)

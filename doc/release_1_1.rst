@@ -8,9 +8,14 @@ synchroniser on hresetn and a configuration crossing mended at resets. It
 replaces release 1.0 for chip integration; what changes for the integrator
 is in the intra_sao integration notes, Changes with ECO 1.
 
+Release 1.2 replaces release 1.1 (intra_sao release 1.2 notes). Release 1.1
+answers a transfer that starts in the first two hclk cycles after hresetn's
+release with OKAY and drops it (intra_sao design review, E1-10).
+
 The release commit is b781f9c: run 71 built every stage from a clean
 clone with ``make eco1_signoff`` and signed the ECO off with ``--release``
-(see Sign-off below). The commits after it change no input of any stage.
+(see Sign-off below). Later commits change ECO 1's patches for release 1.2,
+so release 1.1 is built from commit b781f9c.
 
 What changed from release 1.0
 -----------------------------
@@ -26,7 +31,7 @@ What changed from release 1.0
   release 1.0), and a short core reset inside a held hresetn no longer opens
   the input ports with the configuration from before hresetn (E1-8).
 - For the integrator: no address phase in the first two hclk cycles after
-  hresetn's release, rst_n low for at least 24 core cycles at power-up with
+  hresetn's release (a fault, E1-10, mended in release 1.2), rst_n low for at least 24 core cycles at power-up with
   hclk running, and the first configuration after a core reset within 46
   core cycles of its end instead of 24.
 
@@ -49,8 +54,9 @@ Contents
 Views
 -----
 
-The small views are kept in views/eco1/ and the sign-off command compares
-each with the one just built. The large ones are built into
+The small views were kept in views/eco1/ at commit b781f9c, and the
+sign-off command compared each with the one just built; views/eco1/ now
+holds release 1.2's. The large ones are built into
 build/intra_sao_eco1/views/ and are given by size and SHA-256 as built by
 run 71. The netlist and the SPEF equal those of run 70's build byte for
 byte; the GDS carries the time of writing in its headers, so its checksum is

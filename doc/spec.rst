@@ -641,18 +641,31 @@ the sticky bits can split alike.
 
 ECO 1 synchronises hresetn in ``ahb_registers`` (``u_hresetn_sync``), and
 the AHB reset is the synchroniser's output, so every hclk register takes it
-at the same edge and the pin reaches nothing else. The cost is two hclk
-cycles at each end of the reset:
+at the same edge and the pin reaches nothing else. The AHB reset therefore
+comes two hclk edges late at each end of hresetn. No read or write ends its
+data phase at an edge where the AHB reset acts: there the slave holds
+``ahb_hreadyout`` low (HRESP OKAY), and at the next edge it ends the
+transfer if the reset is over, or drops it if the reset still acts.
 
 * The AHB reset starts at the second or third hclk edge after hresetn
-  falls, and the registers take it from the next edge. Transfers before that
-  complete as they would without the reset.
-* It ends two edges after the release. An address phase in the first two
-  hclk cycles after the release is not taken (a write is lost, and a read
-  returns 0 with OKAY), so the master must leave the block alone for those
-  cycles.
-* A pulse that a single hclk edge samples low resets the slave for one cycle
-  or not at all, and never in part.
+  falls, and the registers take it from the next edge. Transfers whose data
+  phase ends before that complete as they would without the reset; the
+  master, under the same hresetn, abandons any later one.
+* It ends two edges after the release. A master may start a transfer in the
+  first hclk cycle after the release, as AHB-Lite allows. The slave takes
+  its address phase at a reset edge, and the data phase waits at the
+  reset's last edge and ends at the next one, after the reset: the transfer
+  takes one wait state, finds the registers at their reset values, and is
+  done as in release 1.0. A transfer whose address phase comes at the
+  reset's last edge has no wait state. Since the master drives IDLE while
+  hresetn is low, a transfer meets at most one reset edge in its data
+  phase; a data phase under way at two reset edges in a row can only be
+  left by the registers' power-up state, and the second edge drops it.
+* hresetn has no minimum width beyond AHB-Lite's: a pulse that an hclk edge
+  samples low resets every hclk register at the same edges, for one cycle or
+  more, and one that no edge samples low does nothing; it never resets the
+  slave in part. A pulse that is low at two rising hclk edges is sure to
+  act.
 
 The reset values still reach the core within 24 core cycles of the release,
 since a transfer that the reset interrupts returns its acknowledge in the
@@ -696,23 +709,25 @@ Size of the ECO
 
 The patched RTL is synthesised with release 1.0's script and settings. The
 fan-in cones of the registers that change or are new, and of the ahb_hrdata
-bits that read STATUS, hold 377 cells in that netlist (make target
-eco1_patch, file patch_cones.txt): 10 registers and 367 gates. The 10
-registers are new: the two sticky bits, reset_request, reset_ack, the four
-stages of the notice's two synchronisers and the two of hresetn's. Most of
-the gates are the hold registers' enable multiplexers, whose enables now wait
-for the notice; 317 of them exist in release 1.0 as they are. Behind
-hresetn's synchroniser the release's reset logic stays as it is and only its
-source moves from the pin's input inverter to the last stage, with one
-inverter that gives the first stage the pin's polarity. The ECO copies at
-most the cone cells, so they bound the cells it adds from the patch. On top
-of them we allow 58 cells for repair, hold buffers and that inverter: two
-for each register of the cones, whose data and scan inputs may each need a
-hold buffer at FF as release 1.0's crossing registers did, and one for every
-ten cone cells, for slew and setup repair on the changed nets. Cells added
-must therefore stay at or below 435. Cells moved are bounded by the frozen table's exceptions, the
-removed cells of the changed cones and the new registers, since every other
-cell is locked during placement.
+bits that read STATUS and of ahb_hreadyout, hold 434 cells in that netlist
+(make target eco1_patch, file patch_cones.txt): 12 registers and 422 gates.
+The 12 registers are new: the two sticky bits, reset_request, reset_ack, the
+four stages of the notice's two synchronisers, the two of hresetn's,
+reset_wait, and data_ready, which takes the place of the release's
+ahb_hreadyout register. Most of the gates are the hold registers' enable
+multiplexers, whose enables now wait for the notice; 341 of them exist in
+release 1.0 as they are. Behind hresetn's synchroniser the release's reset
+logic stays as it is and only its source moves from the pin's input
+inverter to the last stage, with one inverter that gives the first stage
+the pin's polarity. The ECO copies at most the cone cells, so they bound the
+cells it adds from the patch. On top of them we allow 68 cells for repair,
+hold buffers and that inverter: two for each register of the cones, whose
+data and scan inputs may each need a hold buffer at FF as release 1.0's
+crossing registers did, and one for every ten cone cells or part of ten,
+for slew and setup repair on the changed nets. Cells added must therefore
+stay at or below 502. Cells moved are bounded by the frozen table's
+exceptions, the 86 removed cells of the changed cones and the 12 new
+registers, 98 in all, since every other cell is locked during placement.
 
 Memories
 --------

@@ -9,14 +9,15 @@
      input  logic        clk,
      input  logic        core_reset,
      input  logic        test_enable,
-@@ -46,6 +46,21 @@
+@@ -46,6 +46,22 @@
      localparam logic [6:0] WIDTH_MAX    = 7'd120;
      localparam logic [7:0] HEIGHT32_MAX = 8'd136;
  
 +    // AHB RESET
 +    // hresetn may fall at any time, so it passes a two-flop synchroniser before it reaches any
 +    // register: every hclk register then takes the reset at the same edge, and none loads half
-+    // of a transfer.
++    // of a transfer. The reset therefore ends two edges after hresetn's release, and the data
++    // phase below waits for it.
 +    logic hresetn_synced;
 +    logic ahb_reset;
 +
@@ -31,7 +32,93 @@
      // AHB SLAVE
  
      // ADDRESS PHASE
-@@ -152,10 +167,10 @@
+@@ -70,50 +86,63 @@
+     // DATA PHASE
+     // A picture size write takes one wait state: its range check needs HWDATA, which arrives too
+     // late in the cycle to decide HRESP in the same cycle.
++    //
++    // A master may start a transfer in the first cycle after hresetn's release, while the AHB
++    // reset still acts for two edges. The address phase is taken all the same: during hresetn
++    // the master drives IDLE, so only a transfer after the release starts at a reset edge. A
++    // read or write whose data phase meets a reset edge waits with HREADYOUT low and OKAY, and
++    // ends after the reset, so it finds the registers at their reset values and no reset undoes
++    // it. Such a transfer meets at most one reset edge in its data phase. A data phase that meets
++    // a second one in a row was left by the registers' power-up state, and it is dropped.
+     logic       data_read;
+     logic       data_write;
+     logic [2:0] data_index;
+     logic       size_wait;
++    logic       data_ready;                // HREADYOUT, unless the data phase waits for the reset
++    logic       reset_wait;                // the data phase has waited at one reset edge
++    logic       data_pending;
+     logic       error_first;
+     logic       size_legal;
+ 
+-    assign error_first = ahb_hresp && !ahb_hreadyout;
+-    assign size_legal  = ahb_hwdata[6:0] != '0 && ahb_hwdata[6:0] <= WIDTH_MAX
+-                      && ahb_hwdata[23:16] != '0 && ahb_hwdata[23:16] <= HEIGHT32_MAX;
++    assign data_pending  = data_read || data_write || size_wait;
++    assign ahb_hreadyout = data_ready && !(ahb_reset && data_pending);
++    assign error_first   = ahb_hresp && !data_ready;
++    assign size_legal    = ahb_hwdata[6:0] != '0 && ahb_hwdata[6:0] <= WIDTH_MAX
++                        && ahb_hwdata[23:16] != '0 && ahb_hwdata[23:16] <= HEIGHT32_MAX;
+ 
+     always_ff @(posedge hclk) begin
+-        if (ahb_reset) begin
+-            data_read     <= 1'b0;
+-            data_write    <= 1'b0;
+-            data_index    <= '0;
+-            size_wait     <= 1'b0;
+-            ahb_hreadyout <= 1'b1;
+-            ahb_hresp     <= 1'b0;
++        if (ahb_reset && data_pending && !reset_wait) begin
++            reset_wait <= 1'b1;
+         end else begin
+-            data_read     <= 1'b0;
+-            data_write    <= 1'b0;
+-            size_wait     <= 1'b0;
+-            ahb_hreadyout <= 1'b1;
+-            ahb_hresp     <= 1'b0;
+-            if (size_wait) begin
++            reset_wait <= 1'b0;
++            data_read  <= 1'b0;
++            data_write <= 1'b0;
++            size_wait  <= 1'b0;
++            data_ready <= 1'b1;
++            ahb_hresp  <= 1'b0;
++            if (ahb_reset && data_pending) begin
++                data_index <= '0;
++            end else if (size_wait) begin
+                 if (!size_legal) begin
+-                    ahb_hreadyout <= 1'b0;
+-                    ahb_hresp     <= 1'b1;
++                    data_ready <= 1'b0;
++                    ahb_hresp  <= 1'b1;
+                 end
+             end else if (error_first) begin
+                 ahb_hresp <= 1'b1;
+             end else if (transfer_start) begin
+                 data_index <= transfer_index;
+                 if (transfer_error) begin
+-                    ahb_hreadyout <= 1'b0;
+-                    ahb_hresp     <= 1'b1;
++                    data_ready <= 1'b0;
++                    ahb_hresp  <= 1'b1;
+                 end else if (transfer_size_check) begin
+-                    ahb_hreadyout <= 1'b0;
+-                    size_wait     <= 1'b1;
++                    data_ready <= 1'b0;
++                    size_wait  <= 1'b1;
+                 end else begin
+                     data_read  <= !ahb_hwrite;
+                     data_write <= ahb_hwrite;
+                 end
++            end else if (ahb_reset) begin
++                data_index <= '0;
+             end
+         end
+     end
+@@ -152,10 +181,10 @@
      assign status_clear_write = (data_write && data_index == STATUS) ? ahb_hwdata[1:0] : 2'b00;
  
      // STATUS COPY
@@ -45,7 +132,7 @@
      logic [15:0] bad_tag_copy;
      logic [31:0] ctu_count_copy;
  
-@@ -169,7 +184,7 @@
+@@ -169,7 +198,7 @@
                  PICTURE_SIZE: ahb_hrdata = {8'd0, pic_height32, 9'd0, pic_width};
                  LAMBDA:       ahb_hrdata[15:0] = lambda;
                  MODE_COST:    ahb_hrdata[15:0] = mode_cost;
@@ -54,7 +141,7 @@
                  CTU_COUNT:    ahb_hrdata = status_seen ? ctu_count_copy : '0;
                  BAD_TAG:      ahb_hrdata[15:0] = status_seen ? bad_tag_copy : '0;
              endcase
-@@ -179,20 +194,19 @@
+@@ -179,20 +208,19 @@
      // CONFIGURATION TRANSFER, HCLK TO CLK
  
      // Two-phase handshake: a new hold value goes out with a toggle of the request once the core
@@ -78,7 +165,7 @@
  
      sync_2ff u_config_ack_sync (
          .clk      (hclk),
-@@ -200,21 +214,17 @@
+@@ -200,21 +228,17 @@
          .data_out (config_ack_synced)
      );
  
@@ -106,7 +193,7 @@
          end
      end
  
-@@ -231,7 +241,6 @@
+@@ -231,7 +255,6 @@
      // CORE CAPTURE
      logic       config_capture;
      logic       config_clk;
@@ -114,7 +201,7 @@
  
      sync_2ff u_config_request_sync (
          .clk      (clk),
-@@ -239,13 +248,19 @@
+@@ -239,13 +262,19 @@
          .data_out (config_request_synced)
      );
  
@@ -137,7 +224,7 @@
          end else if (config_capture) begin
              config_ack   <= config_request_synced;
              config_ready <= 1'b1;
-@@ -270,13 +285,15 @@
+@@ -270,13 +299,15 @@
  
      // CORE STATUS
  
@@ -154,7 +241,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -287,8 +304,8 @@
+@@ -287,8 +318,8 @@
              pass_counted  <= 1'b0;
          end else begin
              pass_counted  <= ctu_pass_done;
@@ -165,7 +252,7 @@
              if (tag_error_event) begin
                  bad_tag <= {tag_error_received, tag_error_expected};
              end
-@@ -298,13 +315,49 @@
+@@ -298,13 +329,49 @@
          end
      end
  
@@ -216,7 +303,7 @@
      logic        hold_landed;
      logic        hold_framing;
      logic        hold_tag_error;
-@@ -317,10 +370,12 @@
+@@ -317,10 +384,12 @@
          .data_out (status_ack_synced)
      );
  
@@ -232,7 +319,7 @@
      always_ff @(posedge clk) begin
          if (core_reset) begin
              status_request <= 1'b0;
-@@ -349,20 +404,40 @@
+@@ -349,20 +418,40 @@
          .data_out (status_request_synced)
      );
  
@@ -279,7 +366,7 @@
      clock_gate u_status_gate (
          .clk         (hclk),
          .enable      (status_capture),
-@@ -372,8 +447,6 @@
+@@ -372,8 +461,6 @@
  
      always_ff @(posedge status_clk) begin
          landed_copy    <= hold_landed;

@@ -86,32 +86,42 @@ start = "build/intra_sao/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The list is written by flow/eco_except.py (make eco1_except) from the build's figures.
 except = [
+    "_173247_",
     "_173258_",
     "_173259_",
     "_173266_",
     "_173269_",
     "_173271_",
+    "_173302_",
+    "_173310_",
+    "_173311_",
+    "_173312_",
+    "_173313_",
+    "_173314_",
     "_173326_",
     "_174197_",
     "_174198_",
     "_174199_",
     "_174200_",
-    "_174245_",
-    "_174248_",
     "_197485_",
     "_197486_",
+    "_197668_",
+    "_197669_",
+    "_197671_",
+    "_197753_",
     "_197754_",
     "_197755_",
     "_218253_",
     "_218254_",
     "_218255_",
     "_218256_",
+    "_218265_",
+    "_218266_",
     "_231011_",
     "_231012_",
     "_231024_",
     "_231050_",
     "_231100_",
-    "_231104_",
     "_231209_",
     "_231210_",
     "_231211_",
@@ -136,25 +146,37 @@ except = [
     "rebuffer36572",
     "rebuffer36598",
     "rebuffer36599",
+    "rebuffer37079",
     "rebuffer38238",
     "rebuffer39480",
     "rebuffer39481",
     "rebuffer7485",
+    "remap40062",
     "remap40070",
+    "remap40077",
+    "remap40078",
     "remap40084",
     "remap40085",
     "remap40086",
     "remap40087",
+    "remap40104",
+    "remap40105",
+    "remap40106",
+    "remap40107",
+    "remap40109",
     "remap40217",
+    "u_ahb_registers.ahb_hreadyout$_SDFF_PP1_",
     "u_ahb_registers.clear_pending[0]$_SDFF_PP0_",
     "u_ahb_registers.clear_pending[1]$_SDFF_PP0_",
     "u_ahb_registers.framing_copy$_DFF_P_",
     "u_ahb_registers.hold_clear[0]$_SDFFE_PP0P_",
     "u_ahb_registers.hold_clear[1]$_SDFFE_PP0P_",
     "u_ahb_registers.tag_error_copy$_DFF_P_",
+    "u_ahb_registers.data_ready$_DFFE_PP_",
     "u_ahb_registers.framing_sticky$_DFF_P_",
     "u_ahb_registers.reset_ack$_DFF_P_",
     "u_ahb_registers.reset_request$_DFFE_PP_",
+    "u_ahb_registers.reset_wait$_DFF_P_",
     "u_ahb_registers.tag_error_sticky$_DFF_P_",
     "u_ahb_registers.u_hresetn_sync.stage_0$_DFF_P_",
     "u_ahb_registers.u_hresetn_sync.stage_1$_DFF_P_",
@@ -163,7 +185,7 @@ except = [
     "u_ahb_registers.u_reset_request_sync.stage_0$_DFF_P_",
     "u_ahb_registers.u_reset_request_sync.stage_1$_DFF_P_",
 ]
-reason = "the cells of the changed cones that the ECO removes (the sticky-bit clears, the old status copies and their gates) and the ten registers it adds (the sticky bits, the core reset notice with its two synchronisers, and the hresetn synchroniser), which join the hclk and clk trees at existing leaves"
+reason = "the cells of the changed cones that the ECO removes (the sticky-bit clears, the old status copies, the ahb_hreadyout register and their gates) and the twelve registers it adds (the sticky bits, the core reset notice with its two synchronisers, the hresetn synchroniser, reset_wait and data_ready), which join the hclk and clk trees at existing leaves"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -179,18 +201,18 @@ committed = "views/eco1/intra_sao_*.sdc"
 built = "build/intra_sao_eco1/views/intra_sao_*.sdc"
 
 # GOALS OF THE ECO
-# Intra_sao specification, ECO 1: Size of the ECO. The 377 cells of the synthesised patch cones
-# and 58 for repair and hold buffers.
+# Intra_sao specification, ECO 1: Size of the ECO. The 434 cells of the synthesised patch cones
+# and 68 for repair and hold buffers.
 [[goal]]
 figure = "cells_added"
-max = 435
+max = 502
 
-# Every other cell is locked while the ECO places, so only the listed exceptions may move.
+# Every other cell is locked while the ECO places, so only the listed exceptions may move: the 86
+# removed cells and the 12 new registers.
 [[goal]]
 figure = "cells_moved"
-max = 76
+max = 98
 
-# Recorded without a bound: the trial ECOs rerouted 232 to 267 nets, and how far the router
-# spreads into neighbouring wires is not derived.
+# Recorded without a bound: how far the router spreads into neighbouring wires is not derived.
 [[goal]]
 figure = "nets_rerouted"
