@@ -659,8 +659,12 @@ transfer if the reset is over, or drops it if the reset still acts.
   done as in release 1.0. A transfer whose address phase comes at the
   reset's last edge has no wait state. Since the master drives IDLE while
   hresetn is low, a transfer meets at most one reset edge in its data
-  phase; a data phase under way at two reset edges in a row can only be
-  left by the registers' power-up state, and the second edge drops it.
+  phase, the one after its address phase. A data phase at a reset edge
+  that follows no taken address phase can only be left by the registers'
+  power-up state, and that edge drops it. The flag of a taken address
+  phase (address_taken) is known from the first edge with the bus idle, so
+  the slave's outputs are known after the first reset edge that follows
+  one, in a simulation from X as well.
 * hresetn has no minimum width beyond AHB-Lite's: a pulse that an hclk edge
   samples low resets every hclk register at the same edges, for one cycle or
   more, and one that no edge samples low does nothing; it never resets the
@@ -709,15 +713,15 @@ Size of the ECO
 
 The patched RTL is synthesised with release 1.0's script and settings. The
 fan-in cones of the registers that change or are new, and of the ahb_hrdata
-bits that read STATUS and of ahb_hreadyout, hold 434 cells in that netlist
-(make target eco1_patch, file patch_cones.txt): 12 registers and 422 gates.
+bits that read STATUS and of ahb_hreadyout, hold 433 cells in that netlist
+(make target eco1_patch, file patch_cones.txt): 12 registers and 421 gates.
 The 12 registers are new: the two sticky bits, reset_request, reset_ack, the
 four stages of the notice's two synchronisers, the two of hresetn's,
-reset_wait, and data_ready, which takes the place of the release's
+address_taken, and data_ready, which takes the place of the release's
 ahb_hreadyout register. Most of the gates are the hold registers' enable
 multiplexers, whose enables now wait for the notice; 341 of them exist in
 release 1.0 as they are. Behind hresetn's synchroniser the release's reset
-logic stays as it is and only its source moves from the pin's input
+logic outside the data phase stays as it is and only its source moves from the pin's input
 inverter to the last stage, with one inverter that gives the first stage
 the pin's polarity. The ECO copies at most the cone cells, so they bound the
 cells it adds from the patch. On top of them we allow 68 cells for repair,
@@ -725,9 +729,9 @@ hold buffers and that inverter: two for each register of the cones, whose
 data and scan inputs may each need a hold buffer at FF as release 1.0's
 crossing registers did, and one for every ten cone cells or part of ten,
 for slew and setup repair on the changed nets. Cells added must therefore
-stay at or below 502. Cells moved are bounded by the frozen table's
-exceptions, the 86 removed cells of the changed cones and the 12 new
-registers, 98 in all, since every other cell is locked during placement.
+stay at or below 501. Cells moved are bounded by the frozen table's
+exceptions, the 88 removed cells of the changed cones and the 12 new
+registers, 100 in all, since every other cell is locked during placement.
 
 Memories
 --------

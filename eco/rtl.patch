@@ -32,7 +32,7 @@
      // AHB SLAVE
  
      // ADDRESS PHASE
-@@ -70,50 +86,63 @@
+@@ -70,50 +86,66 @@
      // DATA PHASE
      // A picture size write takes one wait state: its range check needs HWDATA, which arrives too
      // late in the cycle to decide HRESP in the same cycle.
@@ -42,14 +42,16 @@
 +    // the master drives IDLE, so only a transfer after the release starts at a reset edge. A
 +    // read or write whose data phase meets a reset edge waits with HREADYOUT low and OKAY, and
 +    // ends after the reset, so it finds the registers at their reset values and no reset undoes
-+    // it. Such a transfer meets at most one reset edge in its data phase. A data phase that meets
-+    // a second one in a row was left by the registers' power-up state, and it is dropped.
++    // it. Such a transfer meets at most one reset edge in its data phase, the one after its
++    // address phase. A data phase at a reset edge that follows no taken address phase was left
++    // by the registers' power-up state, and it is dropped; address_taken is known from the first
++    // edge with the bus idle, so the data phase is known after the next, from X as well.
      logic       data_read;
      logic       data_write;
      logic [2:0] data_index;
      logic       size_wait;
 +    logic       data_ready;                // HREADYOUT, unless the data phase waits for the reset
-+    logic       reset_wait;                // the data phase has waited at one reset edge
++    logic       address_taken;             // an address phase was taken at the last edge
 +    logic       data_pending;
      logic       error_first;
      logic       size_legal;
@@ -62,6 +64,8 @@
 +    assign error_first   = ahb_hresp && !data_ready;
 +    assign size_legal    = ahb_hwdata[6:0] != '0 && ahb_hwdata[6:0] <= WIDTH_MAX
 +                        && ahb_hwdata[23:16] != '0 && ahb_hwdata[23:16] <= HEIGHT32_MAX;
++
++    always_ff @(posedge hclk) address_taken <= transfer_start;
  
      always_ff @(posedge hclk) begin
 -        if (ahb_reset) begin
@@ -71,8 +75,8 @@
 -            size_wait     <= 1'b0;
 -            ahb_hreadyout <= 1'b1;
 -            ahb_hresp     <= 1'b0;
-+        if (ahb_reset && data_pending && !reset_wait) begin
-+            reset_wait <= 1'b1;
++        if (ahb_reset && data_pending && address_taken) begin
++            // the data phase waits for the reset's end
          end else begin
 -            data_read     <= 1'b0;
 -            data_write    <= 1'b0;
@@ -80,7 +84,6 @@
 -            ahb_hreadyout <= 1'b1;
 -            ahb_hresp     <= 1'b0;
 -            if (size_wait) begin
-+            reset_wait <= 1'b0;
 +            data_read  <= 1'b0;
 +            data_write <= 1'b0;
 +            size_wait  <= 1'b0;
@@ -118,7 +121,7 @@
              end
          end
      end
-@@ -152,10 +181,10 @@
+@@ -152,10 +184,10 @@
      assign status_clear_write = (data_write && data_index == STATUS) ? ahb_hwdata[1:0] : 2'b00;
  
      // STATUS COPY
@@ -132,7 +135,7 @@
      logic [15:0] bad_tag_copy;
      logic [31:0] ctu_count_copy;
  
-@@ -169,7 +198,7 @@
+@@ -169,7 +201,7 @@
                  PICTURE_SIZE: ahb_hrdata = {8'd0, pic_height32, 9'd0, pic_width};
                  LAMBDA:       ahb_hrdata[15:0] = lambda;
                  MODE_COST:    ahb_hrdata[15:0] = mode_cost;
@@ -141,7 +144,7 @@
                  CTU_COUNT:    ahb_hrdata = status_seen ? ctu_count_copy : '0;
                  BAD_TAG:      ahb_hrdata[15:0] = status_seen ? bad_tag_copy : '0;
              endcase
-@@ -179,20 +208,19 @@
+@@ -179,20 +211,19 @@
      // CONFIGURATION TRANSFER, HCLK TO CLK
  
      // Two-phase handshake: a new hold value goes out with a toggle of the request once the core
@@ -165,7 +168,7 @@
  
      sync_2ff u_config_ack_sync (
          .clk      (hclk),
-@@ -200,21 +228,17 @@
+@@ -200,21 +231,17 @@
          .data_out (config_ack_synced)
      );
  
@@ -193,7 +196,7 @@
          end
      end
  
-@@ -231,7 +255,6 @@
+@@ -231,7 +258,6 @@
      // CORE CAPTURE
      logic       config_capture;
      logic       config_clk;
@@ -201,7 +204,7 @@
  
      sync_2ff u_config_request_sync (
          .clk      (clk),
-@@ -239,13 +262,19 @@
+@@ -239,13 +265,19 @@
          .data_out (config_request_synced)
      );
  
@@ -224,7 +227,7 @@
          end else if (config_capture) begin
              config_ack   <= config_request_synced;
              config_ready <= 1'b1;
-@@ -270,13 +299,15 @@
+@@ -270,13 +302,15 @@
  
      // CORE STATUS
  
@@ -241,7 +244,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -287,8 +318,8 @@
+@@ -287,8 +321,8 @@
              pass_counted  <= 1'b0;
          end else begin
              pass_counted  <= ctu_pass_done;
@@ -252,7 +255,7 @@
              if (tag_error_event) begin
                  bad_tag <= {tag_error_received, tag_error_expected};
              end
-@@ -298,13 +329,49 @@
+@@ -298,13 +332,49 @@
          end
      end
  
@@ -303,7 +306,7 @@
      logic        hold_landed;
      logic        hold_framing;
      logic        hold_tag_error;
-@@ -317,10 +384,12 @@
+@@ -317,10 +387,12 @@
          .data_out (status_ack_synced)
      );
  
@@ -319,7 +322,7 @@
      always_ff @(posedge clk) begin
          if (core_reset) begin
              status_request <= 1'b0;
-@@ -349,20 +418,40 @@
+@@ -349,20 +421,40 @@
          .data_out (status_request_synced)
      );
  
@@ -366,7 +369,7 @@
      clock_gate u_status_gate (
          .clk         (hclk),
          .enable      (status_capture),
-@@ -372,8 +461,6 @@
+@@ -372,8 +464,6 @@
  
      always_ff @(posedge status_clk) begin
          landed_copy    <= hold_landed;

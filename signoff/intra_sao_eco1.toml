@@ -107,6 +107,7 @@ except = [
     "_197486_",
     "_197668_",
     "_197669_",
+    "_197670_",
     "_197671_",
     "_197753_",
     "_197754_",
@@ -117,6 +118,7 @@ except = [
     "_218256_",
     "_218265_",
     "_218266_",
+    "_218471_",
     "_231011_",
     "_231012_",
     "_231024_",
@@ -172,11 +174,11 @@ except = [
     "u_ahb_registers.hold_clear[0]$_SDFFE_PP0P_",
     "u_ahb_registers.hold_clear[1]$_SDFFE_PP0P_",
     "u_ahb_registers.tag_error_copy$_DFF_P_",
+    "u_ahb_registers.address_taken$_SDFF_PP0_",
     "u_ahb_registers.data_ready$_DFFE_PP_",
     "u_ahb_registers.framing_sticky$_DFF_P_",
     "u_ahb_registers.reset_ack$_DFF_P_",
     "u_ahb_registers.reset_request$_DFFE_PP_",
-    "u_ahb_registers.reset_wait$_DFF_P_",
     "u_ahb_registers.tag_error_sticky$_DFF_P_",
     "u_ahb_registers.u_hresetn_sync.stage_0$_DFF_P_",
     "u_ahb_registers.u_hresetn_sync.stage_1$_DFF_P_",
@@ -185,7 +187,7 @@ except = [
     "u_ahb_registers.u_reset_request_sync.stage_0$_DFF_P_",
     "u_ahb_registers.u_reset_request_sync.stage_1$_DFF_P_",
 ]
-reason = "the cells of the changed cones that the ECO removes (the sticky-bit clears, the old status copies, the ahb_hreadyout register and their gates) and the twelve registers it adds (the sticky bits, the core reset notice with its two synchronisers, the hresetn synchroniser, reset_wait and data_ready), which join the hclk and clk trees at existing leaves"
+reason = "the cells of the changed cones that the ECO removes (the sticky-bit clears, the old status copies, the ahb_hreadyout register and their gates) and the twelve registers it adds (the sticky bits, the core reset notice with its two synchronisers, the hresetn synchroniser, address_taken and data_ready), which join the hclk and clk trees at existing leaves"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -201,17 +203,17 @@ committed = "views/eco1/intra_sao_*.sdc"
 built = "build/intra_sao_eco1/views/intra_sao_*.sdc"
 
 # GOALS OF THE ECO
-# Intra_sao specification, ECO 1: Size of the ECO. The 434 cells of the synthesised patch cones
+# Intra_sao specification, ECO 1: Size of the ECO. The 433 cells of the synthesised patch cones
 # and 68 for repair and hold buffers.
 [[goal]]
 figure = "cells_added"
-max = 502
+max = 501
 
-# Every other cell is locked while the ECO places, so only the listed exceptions may move: the 86
+# Every other cell is locked while the ECO places, so only the listed exceptions may move: the 88
 # removed cells and the 12 new registers.
 [[goal]]
 figure = "cells_moved"
-max = 98
+max = 100
 
 # Recorded without a bound: how far the router spreads into neighbouring wires is not derived.
 [[goal]]
