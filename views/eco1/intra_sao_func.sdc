@@ -64,23 +64,23 @@ set_output_delay -clock clk -max 49.5 [get_ports {scan_out[0] scan_out[1] scan_o
 set_output_delay -clock clk -min -214.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28]}]
 
 # HCLK PORTS
-# Budgets below count from the arrival of hclk at u_ahb_registers.lambda[10]$_SDFFE_PP0P_/CLK, the register
-# nearest the mean arrival: 201.1 ps early and 229.3 ps late at SS, 118.3 ps and 134.3 ps at FF.
+# Budgets below count from the arrival of hclk at u_ahb_registers.hold_mode_cost[8]$_DFFE_PP_/CLK, the register
+# nearest the mean arrival: 201.5 ps early and 229.8 ps late at SS, 118.5 ps and 134.5 ps at FF.
 # Input delays add its late SS arrival (max) or its early FF one (min). Output delays take off
 # its early SS arrival (max) or its late FF one (min), without the credit for the clock path
 # that the register shares with the launching one, so output paths time tighter here than at sign-off.
 
 # AHB-Lite slave and its reset
-set_input_delay -clock hclk -max 1229.3 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
-set_input_delay -clock hclk -min 118.3 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
-set_output_delay -clock hclk -max 798.9 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-set_output_delay -clock hclk -min -134.3 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay -clock hclk -max 1229.8 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay -clock hclk -min 118.5 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_output_delay -clock hclk -max 798.5 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay -clock hclk -min -134.5 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # scan chain 29
-set_input_delay -clock hclk -max 1229.3 [get_ports {scan_in[29]}]
-set_input_delay -clock hclk -min 118.3 [get_ports {scan_in[29]}]
-set_output_delay -clock hclk -max 798.9 [get_ports {scan_out[29]}]
-set_output_delay -clock hclk -min -134.3 [get_ports {scan_out[29]}]
+set_input_delay -clock hclk -max 1229.8 [get_ports {scan_in[29]}]
+set_input_delay -clock hclk -min 118.5 [get_ports {scan_in[29]}]
+set_output_delay -clock hclk -max 798.5 [get_ports {scan_out[29]}]
+set_output_delay -clock hclk -min -134.5 [get_ports {scan_out[29]}]
 
 # ASYNCHRONOUS RESET
 # rst_n is asynchronous at the pin and here reaches only the first stage of its synchroniser,
