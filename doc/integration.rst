@@ -369,8 +369,8 @@ Hand-off views
 for the Liberty. The LEF, both Liberty files and both SDCs are kept in views/
 and the sign-off command compares them with each new build; the release
 notes give the size and SHA-256 of the GDS, the netlist and the SPEF. Release
-1.1's views, built alike by ``make eco1_views``, are kept in views/eco1/ and
-listed in the intra_sao release 1.1 notes.
+1.2's views, built alike by ``make eco1_views``, are kept in views/eco1/ and
+listed in the intra_sao release 1.2 notes.
 
 =================  ==================================================================
 view               contents
@@ -410,8 +410,8 @@ Changes with ECO 1
 
 ECO 1 (intra_sao specification, ECO 1: the status path) is built on release
 1.0's routed database, signed off at its own level and handed off as release
-1.1 (intra_sao release 1.1 notes), which replaces release 1.0. For the
-integrator it changes:
+1.2 (intra_sao release 1.2 notes), which replaces releases 1.0 and 1.1. For
+the integrator it changes:
 
 * Nothing at the pins. The abstract of the ECO's build equals release 1.0's
   byte for byte, and its views stand in views/eco1/.

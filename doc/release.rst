@@ -146,3 +146,14 @@ built by make on release 1.0's routed database and signed off with
 replaces release 1.0 for chip integration and mends the faults listed above
 that ECO 1 fixes; its views, limits and weaknesses are in the intra_sao
 release 1.1 notes. Release 1.0's views above are unchanged.
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 with the AHB slave's data phase mended at the end of
+the AHB reset, where release 1.1 answered a transfer in the first two hclk
+cycles after hresetn's release with OKAY and dropped it (intra_sao design
+review, E1-10). It was built by make on release 1.0's routed database and
+signed off with ``--release`` on its own configuration by run 74 on a clean
+clone, and it replaces releases 1.0 and 1.1 for chip integration; its views,
+limits and weaknesses are in the intra_sao release 1.2 notes.

@@ -85,6 +85,11 @@ run   stage reached                RTL                  WNS (ps)  TNS (ns)    ho
       sign-off, --record
 71    release 1.1 sign-off on a    ECO 1 (d91cd4c)      +3.8      0           +8.8      n/a       0      169,048     26,831
       clean clone
+72    ECO 1, first-cycles mend     ECO 1 (91e26b2)      +3.8      0           +8.8      n/a       0      169,060     26,832
+73    ECO 1 rebuilt, whole         ECO 1 (96aeccc)      +3.8      0           +8.8      n/a       0      169,057     26,831
+      sign-off, --record
+74    release 1.2 sign-off on a    ECO 1 (96aeccc)      +3.8      0           +8.8      n/a       0      169,057     26,831
+      clean clone
 ====  ===========================  ===================  ========  ==========  ========  ========  =====  ==========  ==========
 
 [2] DRC markers of the kit's deck in the GDS (rule V0.M1.AUX.3), not router
@@ -160,6 +165,13 @@ same cells added and removed as run 69, and its whole sign-off.
 Run 71 is the release run of ECO 1, make eco1_signoff with --release on a
 clean clone, in the record "Release 1.1: clean-checkout sign-off of ECO 1".
 It rebuilt run 70's layout byte for byte and repeated run 70's figures.
+
+Runs 72 to 74 are in the record "Release 1.2: ECO 1's data phase at the end
+of the AHB reset". Run 72 is the first build of the mend, whose patch the
+equivalence check refuted and whose outputs the four-state check found
+unknown after reset; run 73 is the rebuilt ECO with its whole sign-off
+(``--record``), which failed only the rtl check; run 74 is the release run
+on a clean clone.
 
 [3] Run 65's stage summary was overwritten by run 66 before its cell count
 was read.
